@@ -89,12 +89,13 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Each macro counts 3 mW when active
+# Macro power
+# A macro counts at least 3 mW when active. At 850 MHz the typical Liberty gives each context table and output
+# buffer about 4.6 mW from its two clock pins, so nothing is added to them. It gives each block buffer about
+# 2.3 mW from its one clock pin, so 0.8 mW is added to each.
 [power]
 mode = "func"
-macro_mw.fakeram7_128x64 = 3.0
-macro_mw.fakeregfile_128x64 = 3.0
-macro_mw.fakeregfile_64x64 = 3.0
+macro_mw.fakeram7_128x64 = 0.8
 
 # Signals on M1 to M7, power on M8 and M9
 [routing]
@@ -105,3 +106,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_block_cycles"
 max = 192
+
+# Outline at RTL freeze: 53% starting utilization of the frozen netlist at 1.5:1, 197.15 x 131.49 um
+[[goal]]
+figure = "die_area_um2"
+min = 25900
+max = 25950
