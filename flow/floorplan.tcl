@@ -21,14 +21,23 @@ if {[llength $macros] != 10} {
   error "expected 10 macros, found [llength $macros]"
 }
 
-# Size the core for the starting utilization, with the die at the aspect ratio
+# Report the outline that the netlist would take at the starting utilization
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect $::env(CORE_ASPECT)
 set margin $::env(CORE_MARGIN)
 set core_area [expr {$design_area / $utilization}]
 set core_height [expr {(sqrt(pow(2 * $margin * ($aspect - 1), 2) + 4 * $aspect * $core_area) - 2 * $margin * ($aspect - 1)) / (2 * $aspect)}]
+set core_width [expr {$aspect * ($core_height + 2 * $margin) - 2 * $margin}]
+puts [format "netlist at %.0f%%: core %.2f x %.2f um" [expr {100 * $utilization}] $core_width $core_height]
 
-# Keep the lane macro column, corridor and front-end band stacked within the height
+# Take the outline frozen with the RTL
+# It was sized from the frozen netlist at the starting utilization, and it no longer follows each netlist.
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+
+# Check that the lane macro column, corridor and front-end band fit the height
 set ctx_height [expr {[[[$block getDb] findMaster fakeregfile_128x64] getHeight] / double($dbu)}]
 set obuf_height [expr {[[[$block getDb] findMaster fakeregfile_64x64] getHeight] / double($dbu)}]
 set corridor_height $::env(CORRIDOR_HEIGHT)
@@ -36,10 +45,8 @@ set frontend_height $::env(FRONTEND_HEIGHT)
 set macro_halo $::env(MACRO_HALO)
 set least_height [expr {$ctx_height + $obuf_height + $macro_halo + $corridor_height + $frontend_height}]
 if {$core_height < $least_height} {
-  puts "core height [format %.1f $core_height] um is below the [format %.1f $least_height] um that the lane column needs, so the core grows"
-  set core_height $least_height
+  error [format "core height %.2f um is below the %.2f um that the lane column needs" $core_height $least_height]
 }
-set core_width [expr {$aspect * ($core_height + 2 * $margin) - 2 * $margin}]
 
 # Make the die from whole rows and sites
 foreach lib [[$block getDb] getLibs] {
@@ -50,8 +57,8 @@ foreach lib [[$block getDb] getLibs] {
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 initialize_floorplan -site $::env(PLACE_SITE) -core_space $margin \
-  -rows [expr {int(ceil($core_height / $row_height))}] \
-  -sites [expr {int(ceil($core_width / $site_width))}]
+  -rows [expr {int(round($core_height / $row_height))}] \
+  -sites [expr {int(round($core_width / $site_width))}]
 source $platform/openRoad/make_tracks.tcl
 align_tracks
 report_area "floorplan"
@@ -81,8 +88,9 @@ proc on_sites {x} {
 }
 
 # Place each lane's macro column, output buffer at the south end
-# Lanes 0 and 1 keep their column on the west side of the slice and lanes 2 and 3 on the east side,
-# so that the columns of lanes 0 and 3 are flush with the die edges.
+# The columns of lanes 0 and 1, and of lanes 2 and 3, stand back to back on the slice boundary between
+# them, under a VDD bump column, so that the macros draw their current close to a bump. Each column faces
+# its pins into its own slice, and a gap of two halos keeps the columns' supply stripes apart.
 proc macro_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
@@ -96,12 +104,12 @@ foreach inst $macros {
     error "no lane number in macro [macro_name $inst]"
   }
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-  if {$lane < 2} {
-    set x [expr {$core_x0 + $lane * $lane_width}]
-    set orientation MY
-  } else {
-    set x [expr {$core_x0 + ($lane + 1) * $lane_width - $width}]
+  if {$lane % 2 == 0} {
+    set x [expr {$core_x0 + ($lane + 1) * $lane_width - $macro_halo - $width}]
     set orientation R0
+  } else {
+    set x [expr {$core_x0 + $lane * $lane_width + $macro_halo}]
+    set orientation MY
   }
   if {$master eq "fakeregfile_64x64"} {
     set y $core_y0
@@ -149,6 +157,23 @@ proc pins_on_track {inst} {
   }
   return 0
 }
+# Check that a macro stays a halo clear of the others
+proc overlaps_macro {inst} {
+  global macros macro_halo dbu
+  set clearance [expr {round($macro_halo * $dbu) - 1}]
+  set box [$inst getBBox]
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] + $clearance && [$other_box xMin] < [$box xMax] + $clearance &&
+        [$box yMin] < [$other_box yMax] + $clearance && [$other_box yMin] < [$box yMax] + $clearance} {
+      return 1
+    }
+  }
+  return 0
+}
 set site_dbu [$site getWidth]
 foreach inst $macros {
   lassign [$inst getLocation] x0 y0
@@ -162,13 +187,13 @@ foreach inst $macros {
       continue
     }
     $inst setLocation $x $y0
-    if {![pins_on_track $inst]} {
+    if {![pins_on_track $inst] && ![overlaps_macro $inst]} {
       set shift $sites
       break
     }
   }
-  if {[pins_on_track $inst]} {
-    error "no site within 8 of its place keeps the M5 tracks off the pins of [macro_name $inst]"
+  if {[pins_on_track $inst] || [overlaps_macro $inst]} {
+    error "no site within 8 of its place keeps the M5 tracks off the pins of [macro_name $inst] and the macros apart"
   }
   $inst setPlacementStatus $status
   if {$shift != 0} {

@@ -14,6 +14,8 @@ export PLACE_SITE ?= asap7sc7p5t
 export CORE_UTILIZATION ?= 53
 export CORE_ASPECT ?= 1.5
 export CORE_MARGIN ?= 1.08
+export DIE_WIDTH ?= 197.154
+export DIE_HEIGHT ?= 131.49
 export FRONTEND_HEIGHT ?= 24
 export CORRIDOR_HEIGHT ?= 30
 export INPUT_PIN_GAP ?= 24
@@ -49,6 +51,13 @@ export PDN_MESH_OFFSET ?= 1.25
 export PDN_M8_PITCH ?= 6
 export PDN_M9_PITCH ?= 6
 export PDN_V6_CUT_PITCH ?= 0.078
+export PDN_MACRO_M5_WIDTH ?= 0.312
+export PDN_MACRO_M5_SPACING ?= 0.288
+export PDN_MACRO_M5_PITCH ?= 2.0
+export PDN_MACRO_M5_OFFSET ?= 0.9
+export PDN_MACRO_M7_SPACING ?= 1.456
+export PDN_MACRO_M7_PITCH ?= 4.0
+export PDN_MACRO_M7_OFFSET ?= 1.2
 export PDN_V8_CUT_PITCH ?= 0.114
 
 # Scan

@@ -73,10 +73,21 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(PDN_V6_CUT_PITCH)
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_V8_CUT_PITCH)
 
-# Join the macros' M4 supply pins to the M5 straps above them
+# Feed each macro from straps of its own
+# A macro draws several milliamperes through its thin M4 stripes. The core's M5 straps cross each stripe only
+# once or twice and its M7 straps may miss a macro, so the macro grid crosses every stripe on wide M5 at a
+# short pitch, with cuts at each crossing, and brings M7 down over the macro. The straps stay clear of the
+# signal pins along the macro's edge. M6 keeps the core's pitch so that wires can still cross the columns.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} \
   -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO)]
+add_pdn_stripe -grid macros -layer M5 -width $::env(PDN_MACRO_M5_WIDTH) -spacing $::env(PDN_MACRO_M5_SPACING) \
+  -pitch $::env(PDN_MACRO_M5_PITCH) -offset $::env(PDN_MACRO_M5_OFFSET)
+add_pdn_stripe -grid macros -layer M7 -width $::env(PDN_M7_WIDTH) -spacing $::env(PDN_MACRO_M7_SPACING) \
+  -pitch $::env(PDN_MACRO_M7_PITCH) -offset $::env(PDN_MACRO_M7_OFFSET)
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $::env(PDN_V6_CUT_PITCH)
+add_pdn_connect -grid macros -layers {M7 M8}
 
 pdngen
 foreach obstruction $obstructions {

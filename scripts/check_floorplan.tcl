@@ -228,6 +228,7 @@ proc pin_edge {inst} {
   return [expr {$west > $east ? "west" : "east"}]
 }
 set lane_width [expr {($core_x1 - $core_x0) / 4.0}]
+set halo $::env(MACRO_HALO)
 set faults {}
 set lanes_seen {}
 foreach inst [$block getInsts] {
@@ -273,11 +274,11 @@ foreach inst [$block getInsts] {
   if {$edge ne $toward} {
     lappend faults "$name has its pins $edge, away from the logic of lane $lane"
   }
-  if {$lane == 0 && $x0 - $core_x0 > $flush_tolerance} {
-    lappend faults "$name not flush with the west edge"
+  if {$lane % 2 == 0 && abs($slice_x1 - $x1) > $halo + $flush_tolerance} {
+    lappend faults "$name not on the east boundary of its slice"
   }
-  if {$lane == 3 && $core_x1 - $x1 > $flush_tolerance} {
-    lappend faults "$name not flush with the east edge"
+  if {$lane % 2 == 1 && abs($x0 - $slice_x0) > $halo + $flush_tolerance} {
+    lappend faults "$name not on the west boundary of its slice"
   }
   if {$master eq "fakeregfile_64x64" && $y0 - $core_y0 > $flush_tolerance} {
     lappend faults "$name not at the south end of its column"
@@ -290,7 +291,6 @@ check "macros" {[llength $faults] == 0 && [llength $lanes_seen] == 8 && [llength
   [expr {[llength $faults] ? [join [lrange $faults 0 4] {; }] : "2 block buffers north, 4 lane columns south, pins toward their logic"}]
 
 # Keep-outs: no cell in a macro halo, and a channel along each macro's pins
-set halo $::env(MACRO_HALO)
 set intruders 0
 set channels 0
 foreach blockage [$block getBlockages] {
