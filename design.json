@@ -50,6 +50,7 @@
       "tb/tb_eremurus_txc.sv"
     ],
     "inc": [],
+    "defines": ["SRAM_FAULTS"],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",

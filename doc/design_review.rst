@@ -45,8 +45,11 @@ the design as it stands, from the sign-off run recorded in runs/.
      - serious
      - A start is accepted only with the input held and everything idle, else busy; the datapath's control state
        is cleared when the macros are returned.
-     - bench run ``bist`` (busy answer in traffic, start once idle, blocks after BIST checked)
-     - passes on the RTL and both netlists
+     - bench run ``bist`` (busy answer in traffic, start once idle, blocks after BIST checked, a stuck data bit
+       planted in each macro in turn and reported with the macro and its first failing address, and a passing test
+       once the faults are removed)
+     - passes on the RTL and both netlists, the planted faults included (bench and gate-level checks of the
+       sign-off command, not yet in a recorded sign-off run)
    * - R5
      - Bumps placed from the lower-left corner left the west and south edges 50 um from any VSS bump.
      - serious

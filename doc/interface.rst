@@ -261,8 +261,9 @@ Through-bus
 -----------
 
 ``cap_out_data`` and ``cap_out_valid`` repeat ``cap_in_data`` and ``cap_in_valid`` exactly two ``clk`` cycles later,
-in every mode and whatever either reset does. The stages have no reset, so their outputs are unknown until two
-clock edges have passed after power-up.
+in functional, capture and BIST modes and whatever either reset does. The stages have no reset, so their outputs are
+unknown until two clock edges have passed after power-up. The stage flops are part of the scan chains, so in shift
+mode ``cap_out_data`` and ``cap_out_valid`` follow the shifted chain data.
 
 Register ring
 -------------
@@ -429,12 +430,30 @@ Memory BIST
 
 The macros are numbered 0 and 1 for the block buffers, 2 to 5 for the context tables of lanes 0 to 3, and 6 to 9
 for the output buffers of lanes 0 to 3. Writing ``BIST_CTRL`` with ``SELECT`` = 1 is accepted only when
-``HOLD_INPUT`` = 1 and ``IDLE`` = 1; otherwise the answer has status 2 and nothing changes. Once accepted, a March C-
-test runs on all ten macros at once, with all-zero and all-one words, and ``BIST_STATUS`` shows running and then
-done with a fail flag and a first failing address for each macro. A write of ``BIST_CTRL`` while the test runs is
+``HOLD_INPUT`` = 1 and ``IDLE`` = 1; otherwise the answer has status 2 and nothing changes. Every accepted write with
+``SELECT`` = 1 starts a new test, also while ``SELECT`` is already 1. A write of ``BIST_CTRL`` while the test runs is
 answered with status 2. Writing ``SELECT`` = 0 after the test ends returns the macros to the datapath and clears
 every lane's valid vectors and slot flags and the buffer and output pointers, since the macro contents are then
 undefined. ``in_tready`` stays low while ``SELECT`` is 1.
+
+The test is March C- on all ten macros at once, with words of all zeros and all ones. Its six elements run in this
+order:
+
+#. write 0 to every word, in ascending address order
+#. read 0 and write 1 at each word, ascending
+#. read 1 and write 0 at each word, ascending
+#. read 0 and write 1 at each word, descending
+#. read 1 and write 0 at each word, descending
+#. read 0 from every word, ascending
+
+The output buffers are tested at addresses 0 to 63 and the other macros at 0 to 127. A read fails when any bit of
+the word differs from the expected value.
+
+``BIST_STATUS`` shows running and then done. Once it shows done, a macro with at least one failing read has its
+fail flag set in ``BIST_STATUS``, and its ``BIST_FAIL_ADDR`` register holds the address of its first failing read in
+the order of the test, with the valid bit set. Later failing reads do not change it. A macro with no failing read
+has its fail flag at 0 and ``BIST_FAIL_ADDR`` at 0. While a test runs, every fail flag and ``BIST_FAIL_ADDR`` register
+reads 0. The results stay until the next test starts or a core reset, also after ``SELECT`` returns to 0.
 
 Resets
 ------

@@ -1,5 +1,9 @@
 // Two-port register file model, 64 x 64
 
+`ifdef SRAM_FAULTS
+`include "sram/sram_fault.svh"
+`endif
+
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -14,6 +18,13 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [64];
 
+`ifdef SRAM_FAULTS
+  string path;
+
+  // Name the instance for the testbench's faults
+  initial path = $sformatf("%m");
+`endif
+
   // Write the bits whose mask bit is set
   always_ff @(posedge wclk) begin
     if (wen_in) begin
@@ -27,7 +38,11 @@ module fakeregfile_64x64 (
       if (wen_in && waddr_in == raddr_in) begin
         rdata_out <= 'x;
       end else begin
+`ifdef SRAM_FAULTS
+        rdata_out <= sram_fault::read(path, 32'(raddr_in), memory[raddr_in]);
+`else
         rdata_out <= memory[raddr_in];
+`endif
       end
     end
   end

@@ -1150,7 +1150,7 @@ module tb_eremurus_txc;
     if (error_flag || value !== 32'h1) tb_error($sformatf("ring: CTRL write answered %b %h", error_flag, value));
     u_ring.write(REG_CTRL, 0);
 
-    // STATUS is not idle while a block is left only in its lane
+    // STATUS is not idle while a lane codes a block
     begin
       int lane_block;
       logic [31:0] status;
@@ -1263,6 +1263,7 @@ module tb_eremurus_txc;
     wait_records(200000, "blocks after BIST");
     check_case_counters(1);
     bist_core_reset();
+    bist_faults();
   endtask
 
   // clk edges from the ring edge that raises the crossing request until the reset falls
@@ -1316,6 +1317,136 @@ module tb_eremurus_txc;
     start_blocks(0, blocks_to_send(4));
     wait_records(50000, "blocks after the core reset in BIST");
     check_counters(sb.counts, 0, "after the core reset in BIST");
+  endtask
+
+  // planted faults: macro, word address, data bit, stuck value
+  // Macros 3 and 8 get a bit stuck at 0 at a lower address than one stuck at 1, so that the first
+  // failing read in test order is not the lowest failing address.
+  localparam int FAULTS = 12;
+  localparam int FAULT_PLAN[FAULTS][4] = '{
+    '{0, 0, 0, 1},   '{1, 127, 63, 0}, '{2, 64, 31, 1}, '{3, 20, 5, 0},
+    '{3, 90, 40, 1}, '{4, 127, 12, 0}, '{5, 1, 50, 1},  '{6, 63, 7, 1},
+    '{7, 0, 62, 0},  '{8, 10, 3, 0},   '{8, 45, 33, 1}, '{9, 32, 21, 0}
+  };
+
+  // instance path part of a macro, numbered as BIST numbers them; the netlists keep these names
+  function automatic string macro_part(int macro);
+    if (macro < 2) return $sformatf("g_buffer[%0d].u_ram", macro);
+    if (macro < 2 + LANES) return $sformatf("g_lane[%0d].u_lane.u_ctx_ram", macro - 2);
+    return $sformatf("g_lane[%0d].u_lane.u_obuf_ram", macro - 2 - LANES);
+  endfunction
+
+  // first failing address of a macro's planted faults in March C- order
+  // A bit stuck at 1 fails the ascending read of zeros, which comes before the ascending read of ones
+  // where a bit stuck at 0 fails.
+  function automatic int first_failing(int macro);
+    int stuck_one;
+    int stuck_zero;
+    stuck_one = -1;
+    stuck_zero = -1;
+    for (int i = 0; i < FAULTS; i++) begin
+      if (FAULT_PLAN[i][0] != macro) continue;
+      if (FAULT_PLAN[i][3] == 1 && (stuck_one < 0 || FAULT_PLAN[i][1] < stuck_one)) stuck_one = FAULT_PLAN[i][1];
+      if (FAULT_PLAN[i][3] == 0 && (stuck_zero < 0 || FAULT_PLAN[i][1] < stuck_zero)) stuck_zero = FAULT_PLAN[i][1];
+    end
+    return (stuck_one >= 0) ? stuck_one : stuck_zero;
+  endfunction
+
+  task automatic wait_idle_and_held(string what);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      u_ring.read(REG_STATUS, value);
+      polls++;
+    end while (value[1:0] != 2'b11 && polls < 2000);
+    if (value[1:0] != 2'b11) tb_error($sformatf("%s: STATUS never idle and held (%h)", what, value));
+  endtask
+
+  function automatic int first_set(logic [9:0] flags);
+    for (int i = 0; i < 10; i++)
+      if (flags[i]) return i;
+    return 0;
+  endfunction
+
+  // start one test and compare every macro's fail flag and first failing address
+  task automatic bist_expect(logic [9:0] fail_expected, int first_expected[10], string what);
+    logic [31:0] value;
+    logic [31:0] address_expected;
+    logic [31:0] address_running;
+    int polls;
+    bit running_checked;
+    u_ring.write(REG_BIST_CTRL, 32'h1);
+    polls = 0;
+    running_checked = 0;
+    do begin
+      u_ring.read(REG_BIST_STATUS, value);
+      if (value[0] && value[25:16] != 0)
+        tb_error($sformatf("%s: BIST_STATUS %h shows a fail flag while the test runs", what, value));
+
+      // the result registers read 0 until done; judged only if the test still runs after the read
+      if (value[0] && !running_checked) begin
+        u_ring.read(REG_BIST_FAIL_ADDR0 + 8'(first_set(fail_expected)), address_running);
+        u_ring.read(REG_BIST_STATUS, value);
+        if (value[0]) begin
+          running_checked = 1;
+          if (address_running !== 32'h0)
+            tb_error($sformatf("%s: BIST_FAIL_ADDR%0d reads %h while the test runs", what, first_set(fail_expected),
+                               address_running));
+        end
+      end
+      polls++;
+    end while (!value[1] && polls < 2000);
+    if (!running_checked) tb_error($sformatf("%s: no read of BIST_FAIL_ADDR met the test running", what));
+    if (!value[1]) tb_error($sformatf("%s: BIST never done (BIST_STATUS %h)", what, value));
+    if (value[0] || value[25:16] !== fail_expected)
+      tb_error($sformatf("%s: BIST_STATUS %h, expected done with fail flags %b", what, value, fail_expected));
+    for (int i = 0; i < 10; i++) begin
+      address_expected = fail_expected[i] ? (32'h8000_0000 | 32'(first_expected[i])) : 32'h0;
+      u_ring.read_expect(REG_BIST_FAIL_ADDR0 + 8'(i), address_expected, '1, $sformatf("%s: BIST_FAIL_ADDR%0d", what, i));
+    end
+  endtask
+
+  // a planted fault in each macro in turn, then a test with every fault removed, then traffic
+  task automatic bist_faults();
+`ifdef SRAM_FAULTS
+    logic [9:0] fail_expected;
+    int first_expected[10];
+    int last;
+    u_ring.write(REG_CTRL, 32'h1);
+    wait_idle_and_held("bist faults");
+    for (int macro = 0; macro < 10; macro++) begin
+      sram_fault::remove_all();
+      for (int i = 0; i < FAULTS; i++)
+        if (FAULT_PLAN[i][0] == macro)
+          sram_fault::plant(macro_part(macro), FAULT_PLAN[i][1], FAULT_PLAN[i][2], FAULT_PLAN[i][3] != 0);
+      first_expected[macro] = first_failing(macro);
+      fail_expected = 10'(1 << macro);
+      bist_expect(fail_expected, first_expected, $sformatf("fault in macro %0d", macro));
+      tb_info($sformatf("bist faults: macro %0d (%s) checked, first failing address %0d expected", macro,
+                        macro_part(macro), first_expected[macro]));
+    end
+    sram_fault::remove_all();
+
+    // the result stays after the macros are returned, and the next test clears it
+    last = 9;
+    u_ring.write(REG_BIST_CTRL, 32'h0);
+    u_ring.read_expect(REG_BIST_STATUS, 32'h2 | (32'h1 << (16 + last)), '1, "BIST_STATUS after the macros are returned");
+    u_ring.read_expect(REG_BIST_FAIL_ADDR0 + 8'(last), 32'h8000_0000 | 32'(first_expected[last]), '1,
+                       $sformatf("BIST_FAIL_ADDR%0d after the macros are returned", last));
+    wait_idle_and_held("bist faults, after the macros are returned");
+    bist_expect('0, first_expected, "every fault removed");
+    tb_info("bist faults: test with every fault removed checked");
+
+    // blocks after the fault passes
+    u_ring.write(REG_BIST_CTRL, 32'h0);
+    u_ring.write(REG_CTRL, 32'h0);
+    start_blocks(blocks_to_send(4), blocks_to_send(8));
+    wait_records(50000, "blocks after the fault passes");
+    check_counters(sb.counts, 0, "after the fault passes");
+`else
+    tb_error("bist: the bench was built without SRAM_FAULTS, so the macro models take no planted faults");
+`endif
   endtask
 
   // shift: each through-bus bit moves only on the edges of one group, at every fourth clk edge
