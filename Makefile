@@ -60,8 +60,10 @@ signoff-early: $(EARLY_INPUT)
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 
+# The own checks and the hand-off views follow the sign-off command, whatever its verdict
+SIGNOFF_ARGS ?=
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) power-sources
-	signoff run $(SIGNOFF_CONFIG) || status=$$?; $(MAKE) -k own-checks && exit $${status:-0}
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; $(MAKE) -k own-checks handoff && exit $${status:-0}
 
 # Bump feed points of the power grid, from the die and the M9 straps in the grid's layout
 BUMP_DEF ?= $(PNR_RESULTS)/3_pdn.def

@@ -1,66 +1,284 @@
 Eremurus-TXC integration
 ========================
 
-Eremurus-TXC is delivered as one flat hard block in ASAP7, with ten SRAM macros inside, a core clock of 850 MHz
-and staggered-clock scan. Its die is about 197 x 131 um, with the 512-bit through-bus crossing from the west edge
-to the east edge. This guide gives what you need to place, connect and time the block in the chip.
+Eremurus-TXC is the lossless text-region encoder of the host offload chip. You receive it as one flat hard block
+in ASAP7, with ten SRAM macros inside, a core clock of 850 MHz, a register ring on its own clock and
+staggered-clock scan in four groups. The 512-bit frame-capture bus of the chip crosses it from the west edge to the
+east edge in two pipeline stages. This guide tells you how to place, supply, clock, time and test the block.
+
+The block is not signed off yet. Sign-off run signoff-02 on layout run pnr-10 passed every check in all four modes
+except the functional static IR drop, which is described under Supply and power. Figures in this guide come from
+those two runs unless another run is named, and they will change with the final layout.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final layout into ``build/handoff``. It takes the functional IR
-results of the sign-off run and the shift-window maps of ``make shift-ir``, and fails when either is missing or
-when a timing model cannot be read back or is not faster at FF than at SS.
+``make handoff HANDOFF_RUN=<layout run> HANDOFF_SIGNOFF_RUN=<sign-off run>`` builds every view from the final layout
+into ``build/handoff``. It reads the functional IR results of the sign-off run and the results of the
+shift-window check (``make shift-ir``), and stops when either is missing. Every view is checked when it is built,
+and ``make handoff`` fails on the first view that fails its check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - file
+     - contents
+     - checked against
+   * - ``eremurus_txc.gds``
+     - the layout with the standard cells merged
+     - the digest that the sign-off report recorded for the GDS that its DRC and LVS judged
+   * - ``eremurus_txc.lef``
+     - abstract with the outline, every signal pin, the supply pins under the bumps and the obstructions
+     - the final DEF, the router's own abstract and the bump lattice of the sign-off configuration, then read back
+   * - ``eremurus_txc.v``, ``eremurus_txc_power.v``
+     - final netlist, without and with supply pins
+     - copied from the final layout
+   * - ``eremurus_txc.spef``
+     - extracted parasitics of the final layout
+     - copied from the final layout
+   * - ``eremurus_txc_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_bist.sdc``
+     - the constraints of each mode in one file, with the port budgets
+     - read back into the final netlist with no warning, and a budget on every data port
+   * - ``eremurus_txc_slow.lib``, ``eremurus_txc_fast.lib``
+     - timing models of functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - read back, every port's arcs, each corner's voltage and temperature, every arc faster at FF
+   * - ``liberty.txt``
+     - clock latency, clock-to-output, setup and hold figures of both models
+     - written by the model check
+   * - ``scan_chains.txt``
+     - the 16 chains and the four stagger groups
+     - the final netlist, and the scan shift simulation of the final netlist, which reads this file
+   * - ``pins_west.txt``, ``pins_east.txt``, ``pins_north.txt``, ``pins_south.txt``
+     - pin order of each edge
+     - the final DEF
+   * - ``ir_func_VDD.png``, ``ir_func_VSS.png``, ``ir_shift_group_K_VDD.png``, ``ir_shift_group_K_VSS.png``,
+       ``ir_maps.txt``
+     - static drop of the functional workload and of the shift window of each group K, each with its worst point,
+       its figure and its run
+     - the sign-off run's pin voltages and the shift-window check of the same layout
+
+``make handoff-bad`` gives the model, abstract, GDS and SDC checks a bad input each, and ``make
+scan-sim-handoff-bad`` shifts the final netlist along a chain file with two flops swapped. Each must fail.
+
+Placing the block
+-----------------
+
+The outline is 197.154 x 131.49 um, the long axis west to east, with its origin at the lower-left corner. Place the
+block in its north orientation only. The abstract declares no symmetry, because the pin orders of both neighbors
+and the bump alignment below hold only for this orientation.
+
+The block is fed through bumps on a 50 um lattice for each rail, and it assumes that a VDD bump of the chip lies
+over the center of its die. VDD bumps then stand at (xc + 50i, yc + 50j) and VSS bumps at (xc + 25 + 50i, yc + 25 +
+50j), where (xc, yc) = (98.577, 65.745) um from the lower-left corner. Align the block with your bump lattice in this
+way, because its IR results hold only for these bumps. Each bump is taken as a 15 um pad over the M9 straps.
+
+.. list-table:: Bumps over the block, in um from its lower-left corner
+   :header-rows: 1
+
+   * - rail
+     - x
+     - y
+     - bumps
+   * - VDD
+     - 48.577, 98.577, 148.577
+     - 15.745, 65.745, 115.745
+     - 9
+   * - VSS
+     - 23.577, 73.577, 123.577, 173.577
+     - 40.745, 90.745
+     - 8
+
+Signals use M1 to M7 and the block's own grid fills M8 and M9, so the abstract blocks M1 to M8 over the whole die and
+M9 wherever a strap is not under a bump. Route your signals around the block, and bring no supply metal of your own
+over it.
+
+Supply and power
+----------------
+
+The block has one supply, VDD at 0.7 V, and its ground VSS. Connect each bump of the lattice to the abstract's pin
+under it. Each pin is the length of the M9 straps of its rail that the 15 um pad covers, one port a bump. Each
+rail's straps are 1.6 um wide at a 6 um pitch, and the two rails alternate. The block draws its current through
+these bumps alone.
+
+.. list-table:: Power by mode
+   :header-rows: 1
+
+   * - mode
+     - power
+     - run
+   * - functional, worst-case all-lanes text workload, typical corner
+     - 96.7 mW, of which the ten macros take 72.5 mW
+     - signoff-02
+   * - scan shift, one group's switching averaged over its 1.25 ns window
+     - 58.4 to 63.4 mW, depending on the group
+     - shift-window check on pnr-10
+   * - scan capture and memory BIST
+     - not measured
+     -
+
+In signoff-02 each macro was counted at its typical Liberty's power plus 3 mW. The sign-off configuration now
+counts a macro at its typical power but at least 3 mW, as the requirements do, so the functional power and drop of
+the next sign-off run are expected to be lower.
+
+.. list-table:: Static IR drop of the block, from ideal bumps
+   :header-rows: 1
+
+   * - case
+     - limit
+     - VDD
+     - VSS
+     - run
+   * - functional workload
+     - 2.4%
+     - 4.22% (29.5 mV)
+     - 3.92% (27.5 mV)
+     - signoff-02
+   * - worst shift window
+     - 3%
+     - 2.15% (group 1)
+     - 1.93% (group 1)
+     - shift-window check on pnr-10
+
+The functional limit of 2.4% is the specification's 3% at 1.25 times the workload power, since static drop scales
+with current. The functional drop misses it at the output buffers of lanes 0 and 3, in the south-west and south-east
+corners, about 49 um from the nearest VDD bump column. Every shift window meets its limit. The drop of your package
+and bump network comes on top of the block's own, so the limit is shared out between the levels. ``ir_maps.txt``
+lists the worst point of every map.
+
+Clocks and modes
+----------------
 
 .. list-table::
    :header-rows: 1
 
-   * - file
-     - contents
-   * - ``eremurus_txc.gds``
-     - layout, standard cells and macros merged
-   * - ``eremurus_txc.lef``
-     - abstract, with the occupied layers blocked
-   * - ``eremurus_txc.v``
-     - final netlist, without supply pins
-   * - ``eremurus_txc.spef``
-     - extracted parasitics of the final layout
-   * - ``eremurus_txc.sdc``
-     - the layout constraints as the router last read them
-   * - ``eremurus_txc_slow.lib``, ``eremurus_txc_fast.lib``
-     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-   * - ``scan_chains.txt``
-     - scan chains and stagger groups
-   * - ``pins_west.txt``, ``pins_east.txt``, ``pins_north.txt``, ``pins_south.txt``
-     - pin order of each edge
-   * - ``ir_func_VDD.png``, ``ir_func_VSS.png``
-     - static drop of the functional workload
-   * - ``ir_shift_group_K_VDD.png``, ``ir_shift_group_K_VSS.png``
-     - static drop of the shift window of group K
-   * - ``liberty.txt``
-     - clock-to-output and clock latency figures of both timing models
+   * - clock
+     - port
+     - period
+     - modes
+   * - ``clk``
+     - ``clk``
+     - 1.176 ns (850 MHz)
+     - func, bist
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - func, bist
+   * - ``shift_clk``
+     - ``clk``
+     - 1.25 ns (800 MHz)
+     - shift
+   * - ``shift_g0`` to ``shift_g3``
+     - generated at the four stagger gates
+     - 5 ns, rising at 0, 1.25, 2.5 and 3.75 ns
+     - shift
+   * - ``capture_clk``
+     - ``clk``
+     - 5 ns (200 MHz) or slower
+     - capture
 
-Each timing model is written from the final layout and its parasitics with the functional constraints, in a
-session with that corner alone. The input drivers are left out of those constraints, because the model would
-otherwise count the clock port's driver into every arc, and your own clock tree drives that port. The models carry
-the clock latency to the registers as clock tree path arcs, so balance your tree to it. They leave out the
-internal exceptions that name a ``-to`` point (the bounds between ``clk`` and ``ring_clk`` in the ring crossing),
-which can only make them tighter than the block.
+``test_mode`` and ``scan_en`` select the mode, and both are static in operation.
 
-Pin order
----------
+.. list-table::
+   :header-rows: 1
 
-Every pin file lists one edge, west and east from south to north, north and south from west to east. Each line
-gives the position on the edge, the pin, its direction, its layer and the coordinates of its centre in um from the
-die's lower-left corner. ``pins_west.txt`` holds ``cap_in_data[511:0]`` and ``cap_in_valid`` for the capture block,
-and ``pins_east.txt`` holds ``cap_out_data[511:0]`` and ``cap_out_valid`` for the video encoder. Both use M4 and M6
-at every second track. Route the neighbors' bus to the same order, so that it needs no crossing outside the block.
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - what runs
+   * - func
+     - 0
+     - 0
+     - the encoder on ``clk`` and the ring on ``ring_clk``
+   * - bist
+     - 0
+     - 0
+     - March C- on the ten macros, started and read through the ring
+   * - shift
+     - 1
+     - 1
+     - the 16 chains, one stagger group per ``clk`` edge
+   * - capture
+     - 1
+     - 0
+     - every register on ``clk``, the ring domain included
 
-Port budgets
-------------
+In test mode the ring domain is clocked from group 3's clock through a clock mux, so ``ring_clk`` is not used in
+shift or capture. Each clock reaches its registers through the block's own tree. The mean arrival of ``clk`` at the
+registers is 404 ps at SS and 218 ps at FF (signoff-02), and the timing models carry the latency as clock tree path
+arcs, so balance your tree to them.
 
-Every port is registered next to its pin. Each budget counts from the mean clock arrival at the block's
-registers, and assumes a ``BUFx2_ASAP7_75t_R`` driving every input and 4 fF on every output.
+Changing ``scan_en``
+--------------------
+
+``scan_en`` drives the phase counter and the four root clock gates, which switch on 1.25 ns edges, so it must
+never change while ``clk`` runs. Stop ``clk`` low after an edge of group 3, change ``scan_en``, wait at least 10 ns,
+and then restart ``clk``. The phase counter is held at zero while ``scan_en`` is low, so the first edge after the
+restart always clocks group 0. The layout bounds the block's own scan enable tree to one shift period (1.25 ns),
+and the 10 ns leave room for your distribution of ``scan_en`` as well. ``scan_en`` is not timed against a clock in
+any mode, so you must hold this rule in your test program.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are asynchronous, active low, and enter
+through two-flop synchronizers, so you may drive them from any clock. Each acts on its own domain only and leaves
+the other running. The through-bus stages and the ring node's pass-through register have no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - effect of this reset alone
+     - first transfer after it ends
+   * - ``rst_n``
+     - 8 ``ring_clk`` periods (80 ns), with both clocks running
+     - clears the datapath, the core registers and counters, and the core side of the ring crossing, and drops
+       every block and record in flight. ``in_tready`` and ``out_tvalid`` go low within 5 ``clk`` cycles and stay
+       low during the reset. A core access in the crossing is answered with status 1.
+     - ``in_tready`` rises within 8 ``clk`` cycles, and a beat offered in its first cycle starts a block
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` periods (80 ns), with both clocks running
+     - clears the ring registers and the ring side of the crossing, and drops a waiting delayed answer. Frames
+       pass through unanswered. The core finishes or drops an access in the crossing.
+     - frames from the fourth ``ring_clk`` rising edge after the release are taken, and earlier ones are forwarded
+       unchanged or taken, so none is lost
+
+The minimum length covers a two-stage synchronizer on the slower clock in each direction and the return of the
+crossing's handshake to idle. A shorter core reset can fall between two ring edges, and a write in the crossing
+could then execute twice. The figures are those of the section Resets of the Eremurus-TXC interface.
+
+Register ring
+-------------
+
+The block is one node of the chip's register ring and owns the addresses 0x4000 to 0x40FF. Registers, fields and
+status codes are given in the section Register ring of the Eremurus-TXC interface. Your ring master must follow
+these rules.
+
+* Send a frame as one ``ring_clk`` cycle with ``valid`` high. Every frame passes the node in two ``ring_clk``
+  cycles.
+* Match answers to requests by address. An answer has ``resp`` high, the request's address, and ``write`` as the
+  error flag.
+* A request for a ring register is answered as it passes. A request for a core register comes back later as a
+  delayed answer, which leaves the node only in a cycle in which it has no frame to forward. Leave free cycles on
+  the ring, or the answer waits.
+* Keep one core-register access outstanding at a time. A second one that arrives while the crossing is busy comes
+  back unchanged, and a request that comes back unchanged was not taken. Send it again.
+* An answer with status 1 means that the core was in reset. A write that met a core reset may or may not have taken
+  effect, so read the register back.
+* A ring reset during a core access drops the answer. Send the request again once the ring reset has ended.
+* Before you select the memory BIST, set ``HOLD_INPUT`` in ``CTRL`` and wait for ``IDLE`` in ``STATUS``. A select
+  in any other state, and any write of ``BIST_CTRL`` while the test runs, is answered with status 2. The input
+  stream stays held off while ``SELECT`` is 1.
+
+Port budgets and timing exceptions
+----------------------------------
+
+Every data port is registered next to its pin. Each budget counts from the mean clock arrival at the block's registers,
+and the port registers lie within 18.7 ps of that mean (signoff-02). In the mode SDC files, each port delay names a
+``-reference_pin``, the clock pin of the register nearest the mean arrival at both corners, which stands for that
+mean. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving every input and 4 fF on every output.
 
 .. list-table::
    :header-rows: 1
@@ -68,73 +286,179 @@ registers, and assumes a ``BUFx2_ASAP7_75t_R`` driving every input and 4 fF on e
    * - edge
      - ports
      - budget
+     - clock
    * - north
      - ``in_t*``
-     - 470 ps input and output delay on ``clk``
+     - 470 ps input and output delay
+     - ``clk``
    * - south
      - ``out_t*``
-     - 590 ps input and output delay on ``clk``
+     - 590 ps input and output delay
+     - ``clk``
    * - south
      - ``ring_in_*``, ``ring_out_*``
-     - 4 ns each way on ``ring_clk``
+     - 4 ns each way
+     - ``ring_clk``
    * - west
      - ``cap_in_*``
-     - 620 ps input delay on ``clk``
+     - 620 ps input delay
+     - ``clk``
    * - east
      - ``cap_out_*``
-     - 530 ps output delay on ``clk``
+     - 530 ps output delay
+     - ``clk``
    * - south
      - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 2 ns each way on the chain's group clock
+     - 2 ns each way in shift and capture
+     - the chain's group clock, or ``capture_clk``
 
-``rst_n`` and ``ring_rst_n`` are asynchronous. Each must stay low for at least 8 ``ring_clk`` periods (80 ns) with
-both clocks running, as the section Resets of the Eremurus-TXC interface states.
+In shift and capture the other ports keep their budgets against the group clock of the register next to them, or
+against ``capture_clk``. Every mode is timed with 35 ps of setup and 8 ps of hold uncertainty and a derate of 5% on
+every delay.
 
-Power and bumps
----------------
+.. list-table:: Timing exceptions
+   :header-rows: 1
+   :widths: 32 14 54
 
-The grid is fed from M9 by bumps on a 50 um lattice for each rail. The block assumes a VDD bump over the centre of
-its die, at (xc, yc), so VDD bumps stand at (xc + 50i, yc + 50j) and VSS bumps at (xc + 25 + 50i, yc + 25 + 50j) um,
-each a 15 um pad. You must place the block on the chip's bump lattice in this way, because the IR results hold
-only for it. The block's own drop is measured with ideal bumps, so the drop in the package and the chip's grid adds
-to it. The maps show the drop at each cell's supply pin, blue at none and red at 3% of 0.7 V, white above it.
+   * - exception
+     - modes
+     - reason
+   * - paths between ``clk`` and ``ring_clk`` bounded to 1.176 ns without clock latency, hold not checked
+     - func, bist
+     - The ring crossing holds each word from its request until the other side has taken it, and the request and
+       acknowledge each pass a two-flop synchronizer. The bound lets a word settle before its request leaves the
+       synchronizer.
+   * - paths from ``rst_n`` and ``ring_rst_n`` bounded to 1.176 ns without clock latency, hold not checked
+     - every mode
+     - Both resets are asynchronous and enter through synchronizers, which must see a change within one cycle.
+   * - paths from ``scan_in`` and to ``scan_out`` false
+     - func, bist
+     - ``scan_en`` is held low, so no flop takes its scan input and ``scan_out`` only repeats the last flop of a
+       chain, which nothing outside reads.
+   * - ``test_mode`` and ``scan_en`` held by case analysis
+     - every mode
+     - Both are static in each mode, as the mode table gives.
+   * - BIST select register held at 0 or 1 by case analysis
+     - func, bist
+     - The select register holds 0 outside BIST and 1 while BIST runs, so the collars pass the datapath to the
+       macros in func and drive the macro pins in bist.
+   * - macro cell delays derated by a further 10% each way
+     - every mode
+     - The macros have a typical view only.
 
-Scan
-----
+Timing models
+-------------
 
-The 16 chains run from ``scan_in[k]`` to ``scan_out[k]``, chains 4k to 4k+3 in stagger group k. In shift the chip
-drives ``clk`` at 800 MHz, and each group is clocked on every fourth edge, group 0 first.
+Each model is written from the final layout and its parasitics with the functional constraints, in a session with
+that corner alone, and without input drivers. A model written with several corners loaded would give the fast view
+the slow clock-to-output, and a driver on the clock port would be counted into every arc, where your tree drives
+that port. Setup and hold arcs count from the clock at the block's ``clk`` and ``ring_clk`` ports, so the hold
+time of an input includes the block's clock latency, about 280 ps at SS in layout run pnr-10. The models leave out
+the following.
+
+* The bounded paths of the ring crossing, and the false paths to ``scan_out``. The models still give ``scan_out`` a
+  clock-to-output arc, which is false in functional mode.
+* ``scan_en``, ``test_mode`` and ``scan_in`` have no arcs, and the resets have a setup arc only.
+* Shift, capture and BIST. Time those modes flat from the netlist, the parasitics and their SDC files.
+
+Through-bus
+-----------
+
+``cap_out_data`` and ``cap_out_valid`` repeat ``cap_in_data`` and ``cap_in_valid`` exactly two ``clk`` cycles later
+in functional, BIST and capture mode, whatever either reset does. The stages have no reset, so the outputs are
+unknown until two ``clk`` edges have passed after power-up. Their flops are part of the scan chains, so in shift the
+outputs follow the shifted data and the video encoder must ignore them while ``scan_en`` is high. Stage 1 sits in a
+column against the west edge and stage 2 against the east edge, so the budgets are spent on the pins and the full
+period on the crossing of the die.
+
+Pin orders
+----------
+
+Each pin file lists one edge, west and east from south to north, north and south from west to east. A line gives
+the position on the edge, the pin, its direction, its layer and the coordinates of its center in um from the block's
+lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - neighbor
+     - pins
+   * - ``pins_west.txt``
+     - capture block
+     - ``cap_in_data[0]`` to ``[511]`` from south to north, then ``cap_in_valid``, on M4 and M6
+   * - ``pins_east.txt``
+     - video encoder
+     - ``cap_out_data[0]`` to ``[511]`` from south to north, then ``cap_out_valid``, on M4 and M6
+   * - ``pins_north.txt``
+     - input stream
+     - ``in_t*`` in the middle of the edge, on M5
+   * - ``pins_south.txt``
+     - output stream, ring, chip control
+     - ``ring_*``, ``out_t*``, the clocks, resets, ``test_mode`` and the scan ports, on M5
+
+The through-bus uses M4 and M6 at every second track, and each bit leaves the east edge on the track and layer on
+which it enters the west edge, so the bus needs no crossing outside the block. In layout run pnr-10 it spans y =
+76.9 to 105.9 um on both edges. Route both neighbors' buses to the same order.
+
+Scan and test modes
+-------------------
+
+Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``, and chains 4k to 4k+3 belong to stagger group k. Each
+group is clocked through its own root clock gate, which ``scan_chains.txt`` names. In shift you drive ``clk`` at
+800 MHz, and the gate of group k passes every fourth edge, so each group shifts at 200 MHz and group k 1.25k ns
+after group 0. Apply ``scan_in[k]`` and sample ``scan_out[k]`` against the edges of chain k's group, within the
+2 ns budgets. Shifting n bits into every chain takes 4n ``clk`` edges.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - clock
-     - first edge
-     - period
+     - phase
      - chains
    * - 0
      - ``shift_g0``
      - 0 ns
-     - 5 ns
      - 0 to 3
    * - 1
      - ``shift_g1``
      - 1.25 ns
-     - 5 ns
      - 4 to 7
    * - 2
      - ``shift_g2``
      - 2.5 ns
-     - 5 ns
      - 8 to 11
    * - 3
      - ``shift_g3``
      - 3.75 ns
-     - 5 ns
      - 12 to 15
 
-``scan_chains.txt`` first lists the groups, then each chain as a line ``chain <index> <group> <scan_in>
-<scan_out> <length>`` followed by its flops from ``scan_in`` to ``scan_out``. Every scan flop drives its chain from
-QN, so each flop inverts the shifted bit, and a chain of odd length delivers the complement of its input.
-``scan_en`` may change only while ``clk`` is stopped low, at least 10 ns before it restarts.
+``scan_chains.txt`` first lists each group as ``group <k> <clock> <root clock gate> <phase ns> <period ns>
+<chains>``, then each chain as ``chain <index> <group> <scan_in> <scan_out> <length>`` followed by its flops in
+shift order, from ``scan_in`` to ``scan_out``. Every scan flop drives the chain from QN, so each flop inverts the
+shifted bit and a chain of odd length delivers the complement of its input. The chains hold 1,295 to 1,357 flops
+(pnr-10). The two flops of the phase counter are the only ones outside the chains.
+
+For capture, hold ``test_mode`` high and ``scan_en`` low and pulse ``clk`` at up to 200 MHz. Every stagger gate is
+then open and one clock reaches every register. Change ``scan_en`` between shift and capture only as described
+under Changing ``scan_en``.
+
+Memory BIST runs at 850 MHz with ``test_mode`` and ``scan_en`` low, and is started and read through the ring, as
+the section Memory BIST of the Eremurus-TXC interface describes.
+
+Typical-only macro models
+-------------------------
+
+The ten macros (two ``fakeram7_128x64`` block buffers, four ``fakeregfile_128x64`` context tables and four
+``fakeregfile_64x64`` output buffers) have a typical Liberty view only, and their cells in the GDS are empty,
+because the kit has no layout of them. The following rest on those models and are estimates.
+
+* Setup and hold of every path into and out of a macro, at SS and FF, including BIST at 850 MHz. These paths
+  carry a further 10% derate each way.
+* The functional power and the functional IR drop, in which the macros take 72.5 of 96.7 mW, and the macros' part
+  of each shift window.
+* DRC and LVS of the block, since the macro cells in its GDS are empty.
+
+Put the memories' real layouts and views in place of these before you sign off the chip, and time the block again
+with them.

@@ -1,53 +1,111 @@
 # Hand-off views
 
 HANDOFF ?= build/handoff
+HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_CORNERS ?= slow fast
+HANDOFF_MODES ?= func shift capture bist
 HANDOFF_SDC ?= constraints/func.sdc
+HANDOFF_SIGNOFF_REPORT ?= build/signoff/eremurus_txc/report.json
 HANDOFF_IR ?= build/signoff/eremurus_txc/ir
 HANDOFF_SHIFT_IR ?= build/shift_ir/final
-HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF)/eremurus_txc,.gds .lef .v .spef .sdc)
+
+# Runs whose figures the IR maps carry, such as HANDOFF_RUN=pnr-12 HANDOFF_SIGNOFF_RUN=signoff-03
+# Without names, the maps name the commit that the layout was built from.
+BUILD_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo -modified)
+HANDOFF_RUN ?= of commit $(BUILD_COMMIT)
+HANDOFF_SIGNOFF_RUN ?= of commit $(BUILD_COMMIT)
+
+HANDOFF_COPIES := $(addprefix $(HANDOFF)/eremurus_txc,.v _power.v .spef)
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/eremurus_txc_$(mode).sdc)
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/eremurus_txc_$(corner).lib)
 HANDOFF_PINS := $(foreach edge,west east north south,$(HANDOFF)/pins_$(edge).txt)
+HANDOFF_VIEWS := $(HANDOFF)/eremurus_txc.gds $(HANDOFF)/eremurus_txc.lef $(HANDOFF_COPIES) $(HANDOFF_SDCS) \
+    $(HANDOFF_LIBS) $(HANDOFF)/scan_chains.txt $(HANDOFF_PINS)
 
 .PHONY: handoff handoff-liberty handoff-ir handoff-bad
-handoff: $(HANDOFF_LAYOUT_VIEWS) handoff-liberty $(HANDOFF)/scan_chains.txt $(HANDOFF_PINS) handoff-ir
+handoff: $(HANDOFF_VIEWS) handoff-liberty handoff-ir
 
-# Copy the final layout's views
-$(HANDOFF_LAYOUT_VIEWS): $(HANDOFF)/%: $(FINAL_DEF)
+# Copy the GDS that sign-off judged, which the digest in its report must confirm
+$(HANDOFF)/eremurus_txc.gds: $(FINAL_GDS) $(wildcard $(HANDOFF_SIGNOFF_REPORT)) scripts/handoff_views.py
+	@mkdir -p $(HANDOFF)
+	cp $(FINAL_GDS) $@
+	$(PYTHON) scripts/handoff_views.py gds --gds $@ --report $(HANDOFF_SIGNOFF_REPORT)
+
+# Write the abstract from the final DEF, with a supply pin under every bump of the sign-off lattice
+$(HANDOFF)/eremurus_txc.lef: $(FINAL_DEF) signoff/power_sources.py scripts/handoff_views.py
+	@mkdir -p $(HANDOFF)
+	$(PYTHON) scripts/handoff_views.py lef --layout $(FINAL_DEF) --abstract $(PNR_LAYOUT)/eremurus_txc.lef \
+	    --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $@
+
+# Copy the final netlists and parasitics
+$(HANDOFF_COPIES): $(HANDOFF)/%: $(FINAL_DEF)
 	@mkdir -p $(HANDOFF)
 	cp $(PNR_LAYOUT)/$* $@
+
+# Write each mode's constraints as one file, then read it back into the final netlist in a fresh session
+$(HANDOFF)/eremurus_txc_%.sdc: $(FINAL_DEF) $(HANDOFF)/eremurus_txc.v flow/handoff.tcl $(PNR_SETUP) \
+  $(wildcard constraints/*.sdc) scripts/handoff_views.py
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_JOB=sdc PNR_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DB=$(PNR_LAYOUT)/eremurus_txc.odb \
+	HANDOFF_SPEF=$(PNR_LAYOUT)/eremurus_txc.spef HANDOFF_MODE=$* HANDOFF_SDC=constraints/$*.sdc HANDOFF_OUT=$@ \
+	  $(call pnr_script,flow/handoff.tcl,$(HANDOFF_LOGS)/sdc_$*.log) | grep --line-buffered '^handoff:'
+	HANDOFF_JOB=read-sdc PNR_CORNERS=slow PNR_NETLIST=$(HANDOFF)/eremurus_txc.v PNR_SDC=$@ \
+	  $(call pnr_script,flow/handoff.tcl,$(HANDOFF_LOGS)/sdc_$*_read.log) | grep --line-buffered '^handoff:'
+	$(PYTHON) scripts/handoff_views.py sdc --sdc $@ --layout $(FINAL_DEF) --log $(HANDOFF_LOGS)/sdc_$*_read.log
 
 # Write each corner's timing view in a session of its own
 # With both corners loaded, the fast view would get the slow corner's clock-to-output.
 $(HANDOFF)/eremurus_txc_%.lib: $(FINAL_DEF) flow/handoff.tcl $(PNR_SETUP) $(wildcard constraints/*.sdc)
-	@mkdir -p $(HANDOFF)/logs
-	PNR_CORNERS=$* HANDOFF_DB=$(PNR_LAYOUT)/eremurus_txc.odb HANDOFF_SPEF=$(PNR_LAYOUT)/eremurus_txc.spef \
-	HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_LIB=$@ \
-	  $(call pnr_script,flow/handoff.tcl,$(HANDOFF)/logs/liberty_$*.log) | grep --line-buffered '^handoff:'
+	@mkdir -p $(HANDOFF_LOGS)
+	HANDOFF_JOB=liberty PNR_CORNERS=$* HANDOFF_DB=$(PNR_LAYOUT)/eremurus_txc.odb \
+	HANDOFF_SPEF=$(PNR_LAYOUT)/eremurus_txc.spef HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_LIB=$@ \
+	HANDOFF_CHECK_SDC=$(HANDOFF_LOGS)/liberty_$*.sdc \
+	  $(call pnr_script,flow/handoff.tcl,$(HANDOFF_LOGS)/liberty_$*.log) | grep --line-buffered '^handoff:'
 
-# Read both views back and compare their corners
+# Read both views back, hold them to the ports and compare their corners
 handoff-liberty: $(HANDOFF_LIBS)
 	$(PYTHON) scripts/handoff_views.py liberty --slow $(HANDOFF)/eremurus_txc_slow.lib \
-	    --fast $(HANDOFF)/eremurus_txc_fast.lib | tee $(HANDOFF)/liberty.txt
+	    --fast $(HANDOFF)/eremurus_txc_fast.lib --layout $(FINAL_DEF) | tee $(HANDOFF)/liberty.txt
 
-# Swap the corners, which must fail the comparison
-handoff-bad: $(HANDOFF_LIBS)
-	if $(PYTHON) scripts/handoff_views.py liberty --slow $(HANDOFF)/eremurus_txc_fast.lib \
-	    --fast $(HANDOFF)/eremurus_txc_slow.lib; then \
-	  echo "handoff: FAIL: the swapped views passed"; exit 1; \
-	else \
-	  echo "handoff: the swapped views failed, as expected"; \
-	fi
-
-# Write the chains and stagger groups, and the pin order of each edge
-$(HANDOFF)/scan_chains.txt: $(PNR_CHAINS) scripts/handoff_views.py
+# Write the chains and stagger groups with each group's clock gate, and the pin order of each edge
+$(HANDOFF)/scan_chains.txt: $(PNR_CHAINS) $(FINAL_DEF) scripts/handoff_views.py
 	@mkdir -p $(HANDOFF)
-	$(PYTHON) scripts/handoff_views.py chains --chains $(PNR_CHAINS) --out $@
+	$(PYTHON) scripts/handoff_views.py chains --chains $(PNR_CHAINS) --netlist $(PNR_LAYOUT)/eremurus_txc.v --out $@
 
 $(HANDOFF_PINS) &: $(FINAL_DEF) scripts/handoff_views.py
 	$(PYTHON) scripts/handoff_views.py pins --layout $(FINAL_DEF) --out $(HANDOFF)
 
-# Draw the functional IR maps from the sign-off run, beside the shift-window maps
-handoff-ir:
+# Draw the functional IR maps of the sign-off run and the maps of each shift window
+handoff-ir: $(FINAL_DEF)
 	$(PYTHON) scripts/handoff_views.py ir --layout $(FINAL_DEF) --ir $(HANDOFF_IR) --shift $(HANDOFF_SHIFT_IR) \
+	    --limits signoff/eremurus_txc.limits.toml --signoff-run "$(HANDOFF_SIGNOFF_RUN)" --layout-run "$(HANDOFF_RUN)" \
 	    --out $(HANDOFF)
+
+# Give each check of the views a bad input, which must fail it
+HANDOFF_BAD := $(HANDOFF)/bad
+handoff_expect_failure = if $(1) > $(HANDOFF_BAD)/$(2).log 2>&1; then \
+    cat $(HANDOFF_BAD)/$(2).log; echo "handoff: FAIL: $(3) passed"; exit 1; \
+  else \
+    grep 'FAIL' $(HANDOFF_BAD)/$(2).log | tail -1; echo "handoff: $(3) failed, as expected"; \
+  fi
+
+handoff-bad: $(HANDOFF_LIBS) $(HANDOFF)/eremurus_txc.lef $(HANDOFF)/eremurus_txc_func.sdc
+	@mkdir -p $(HANDOFF_BAD)
+	@$(call handoff_expect_failure,$(PYTHON) scripts/handoff_views.py liberty --slow $(HANDOFF)/eremurus_txc_fast.lib \
+	    --fast $(HANDOFF)/eremurus_txc_slow.lib --layout $(FINAL_DEF),swapped_views,the swapped timing views)
+	sed '0,/LAYER M6 ;/s//LAYER M5 ;/' $(HANDOFF)/eremurus_txc.lef > $(HANDOFF_BAD)/pin_on_m5.lef
+	@$(call handoff_expect_failure,$(PYTHON) scripts/handoff_views.py check-lef --layout $(FINAL_DEF) \
+	    --lef $(HANDOFF_BAD)/pin_on_m5.lef,pin_on_m5,the abstract with an M6 pin moved to M5)
+	awk '/# bump at/ && !done {skip = 1} skip && /^    END$$/ {skip = 0; done = 1; next} !skip' \
+	    $(HANDOFF)/eremurus_txc.lef > $(HANDOFF_BAD)/bump_missing.lef
+	@$(call handoff_expect_failure,$(PYTHON) scripts/handoff_views.py check-lef --layout $(FINAL_DEF) \
+	    --lef $(HANDOFF_BAD)/bump_missing.lef,bump_missing,the abstract without the pin of one bump)
+	@$(call handoff_expect_failure,$(PYTHON) scripts/handoff_views.py gds --gds $(HANDOFF)/eremurus_txc.lef \
+	    --report $(HANDOFF_SIGNOFF_REPORT),other_gds,a file other than the GDS that sign-off judged)
+	@$(call handoff_expect_failure,$(PYTHON) scripts/handoff_views.py sdc --sdc constraints/func.sdc \
+	    --layout $(FINAL_DEF) --log $(HANDOFF_LOGS)/sdc_func_read.log,sourcing_sdc,the source SDC that sources others)
+	sed '0,/\/CLK}\]/s//\/CLKX}]/' $(HANDOFF)/eremurus_txc_func.sdc > $(HANDOFF_BAD)/unknown_pin.sdc
+	HANDOFF_JOB=read-sdc PNR_CORNERS=slow PNR_NETLIST=$(HANDOFF)/eremurus_txc.v PNR_SDC=$(HANDOFF_BAD)/unknown_pin.sdc \
+	  $(call pnr_script,flow/handoff.tcl,$(HANDOFF_BAD)/unknown_pin_read.log) > /dev/null || true
+	@$(call handoff_expect_failure,$(PYTHON) scripts/handoff_views.py sdc --sdc $(HANDOFF_BAD)/unknown_pin.sdc \
+	    --layout $(FINAL_DEF) --log $(HANDOFF_BAD)/unknown_pin_read.log,unknown_pin,an SDC with a pin the netlist lacks)

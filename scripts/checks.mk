@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: xcheck xcheck-bad scan-sim scan-sim-final scan-sim-bad
+.PHONY: xcheck xcheck-bad scan-sim scan-sim-final scan-sim-bad scan-sim-handoff-bad
 
 # Unknown outputs after reset, in a four-state run of the RTL from power-up
 XCHECK_WORK := build/xcheck
@@ -20,19 +20,32 @@ xcheck-bad:
 # Scan shift through every chain, on the placed netlist and on the final one
 # Each run starts from an empty folder, because the simulator's cache of a large netlist takes gigabytes.
 SCAN_SIM_WORK := build/scan_sim
-scan_sim_run = rm -rf $(SCAN_SIM_WORK)/$(1) && $(PYTHON) scripts/scan_sim.py --chains $(PNR_CHAINS) \
+scan_sim_run = rm -rf $(SCAN_SIM_WORK)/$(1) && $(PYTHON) scripts/scan_sim.py --chains $(2) \
     --config $(SIGNOFF_CONFIG) --cache $(SCAN_SIM_WORK) --work $(SCAN_SIM_WORK)/$(1) \
     --simulator "$(call scan_simulator,$(SCAN_SIM_WORK)/$(1)/cache)"
 
 scan-sim: $(PNR_PLACED_NETLIST) $(PNR_CHAINS)
-	$(call scan_sim_run,placed) --netlist $(PNR_PLACED_NETLIST)
+	$(call scan_sim_run,placed,$(PNR_CHAINS)) --netlist $(PNR_PLACED_NETLIST)
 
-scan-sim-final: $(PNR_LAYOUT)/eremurus_txc.def $(PNR_CHAINS)
-	$(call scan_sim_run,final) --netlist $(PNR_LAYOUT)/eremurus_txc.v
+# The final netlist shifts along the hand-off chain file itself, so that a wrong file fails here
+scan-sim-final: $(PNR_LAYOUT)/eremurus_txc.def $(HANDOFF)/scan_chains.txt
+	$(call scan_sim_run,final,$(HANDOFF)/scan_chains.txt) --netlist $(PNR_LAYOUT)/eremurus_txc.v
 
 # Tie one scan input low in a copy of the placed netlist, which must break chain 5 there
 scan-sim-bad: $(PNR_PLACED_NETLIST) $(PNR_CHAINS)
-	$(call scan_sim_run,cut) --netlist $(PNR_PLACED_NETLIST) --cut 5:100 --expect-failure "chain 5 (group 1): FAIL"
+	$(call scan_sim_run,cut,$(PNR_CHAINS)) --netlist $(PNR_PLACED_NETLIST) --cut 5:100 \
+	    --expect-failure "chain 5 (group 1): FAIL"
+
+# Swap two neighbouring flops of chain 9 in a copy of the hand-off chain file, which must fail that chain
+scan-sim-handoff-bad: $(PNR_LAYOUT)/eremurus_txc.def $(HANDOFF)/scan_chains.txt
+	@mkdir -p $(SCAN_SIM_WORK)
+	awk '/^chain 9 / {start = NR} {line[NR] = $$0} \
+	    END {swap = line[start + 601]; line[start + 601] = line[start + 602]; line[start + 602] = swap; \
+	         for (number = 1; number <= NR; number++) print line[number]}' \
+	    $(HANDOFF)/scan_chains.txt > $(SCAN_SIM_WORK)/swapped_chains.txt
+	! cmp -s $(HANDOFF)/scan_chains.txt $(SCAN_SIM_WORK)/swapped_chains.txt
+	$(call scan_sim_run,swapped,$(SCAN_SIM_WORK)/swapped_chains.txt) --netlist $(PNR_LAYOUT)/eremurus_txc.v \
+	    --expect-failure "chain 9 (group 2): FAIL"
 
 # Requirement targets that sign-off does not measure, on the placed layout and on the final one
 .PHONY: targets-check targets-check-final targets-check-bad
@@ -73,4 +86,4 @@ shift-ir-bad: $(PNR_RESULTS)/4_place.odb $(PNR_CHAINS)
 # Every own check on the final layout, and every bad input
 .PHONY: own-checks own-checks-bad
 own-checks: xcheck scan-sim-final targets-check-final shift-ir
-own-checks-bad: xcheck-bad scan-sim-bad targets-check-bad shift-ir-bad
+own-checks-bad: xcheck-bad scan-sim-bad scan-sim-handoff-bad targets-check-bad shift-ir-bad

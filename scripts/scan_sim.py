@@ -12,6 +12,9 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+import handoff_views  # noqa: E402
+
 BENCH = ROOT / "tests/scan/tb_scan_shift.sv"
 CLOCK_GATE_MODEL = ROOT / "tests/models/ICGx1_ASAP7_75t_R.v"
 LIBERTY_GROUPS = ["AO_{vt}_TT_nldm_211120.lib.gz", "INVBUF_{vt}_TT_nldm_220122.lib.gz",
@@ -46,33 +49,20 @@ def run(command, log, timeout, cwd=None):
 
 
 def read_chains(path):
-    """Chains as (group, scan_in, scan_out, [flops from scan_in to scan_out])."""
-    if not path.is_file():
-        fail(f"no chain file {path}")
-    chains = []
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        header = re.fullmatch(r"chain (\d+) (\d+) (scan_in\[\d+\]) (scan_out\[\d+\]) (\d+)", line.strip())
-        if header:
-            index, group, scan_in, scan_out, length = header.groups()
-            if int(index) != len(chains):
-                fail(f"{path}:{number}: chain {index} out of order")
-            chains.append([int(group), scan_in, scan_out, int(length), []])
-        elif chains and re.fullmatch(r"\S+", line.strip()):
-            chains[-1][4].append(line.strip())
-        else:
-            fail(f"{path}:{number}: cannot read '{line}'")
+    """Chains as (group, scan_in, scan_out, length, [flops from scan_in to scan_out]), and the group lines if any."""
+    chains, groups = handoff_views.read_chain_file(path)
     if len(chains) != CHAINS:
         fail(f"{path} lists {len(chains)} chains, not {CHAINS}")
-    for index, (group, scan_in, scan_out, length, flops) in enumerate(chains):
+    for position, (index, group, scan_in, scan_out, length, flops) in enumerate(chains):
+        if index != position:
+            fail(f"{path}: chain {index} out of order")
         if len(flops) != length:
             fail(f"{path}: chain {index} is said to hold {length} flops but lists {len(flops)}")
         if scan_in != f"scan_in[{index}]" or scan_out != f"scan_out[{index}]":
             fail(f"{path}: chain {index} runs from {scan_in} to {scan_out}")
         if not 0 <= group < GROUPS:
             fail(f"{path}: chain {index} is in group {group}")
-    return chains
+    return [[group, scan_in, scan_out, length, flops] for _, group, scan_in, scan_out, length, flops in chains], groups
 
 
 def read_instances(path):
@@ -212,7 +202,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     # Read the chains and find each flop in the netlist
-    chains = read_chains(arguments.chains)
+    chains, groups = read_chains(arguments.chains)
     netlist = arguments.netlist.resolve()
     masters, pinless = read_instances(netlist)
     for index, chain in enumerate(chains):
@@ -224,6 +214,20 @@ def main():
     lengths = [chain[3] for chain in chains]
     print(f"scan-sim: {netlist.name}: {len(masters)} instances, {sum(lengths)} chain flops in {len(chains)} chains "
           f"of {min(lengths)} to {max(lengths)}", flush=True)
+
+    # Hold the stagger groups of a hand-off file to their clock gates in the netlist
+    if groups:
+        listed = [[index, *chain[:4], chain[4]] for index, chain in enumerate(chains)]
+        faults = handoff_views.check_chains(listed, groups, handoff_views.read_netlist(netlist), arguments.chains)
+        for fault in faults[:10]:
+            print(f"scan-sim: {fault}", flush=True)
+        if faults:
+            fail(f"{arguments.chains} disagrees with {netlist.name} ({len(faults)} found)")
+        print(f"scan-sim: every group's chains are clocked by its gate alone: "
+              f"{', '.join(line['gate'] for _, line in sorted(groups.items()))}", flush=True)
+    else:
+        print(f"scan-sim: note: {arguments.chains.name} has no group lines, so the groups' gates are not checked",
+              flush=True)
 
     # Cut one link on request, in a copy
     if arguments.cut:
