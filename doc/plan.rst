@@ -259,8 +259,10 @@ The first estimate was 8,300 um2 of cells and 2,780 um2 of macros (2 x 361.2 + 4
 gave a core of 20,900 um2 and a die of about 177 x 118 um. The trial synthesis (runs/synth-01-trial.rst) gave 59,100
 cells and 13,040 um2 at four lanes, with 21,000 registers against 13,500 estimated, most of them in the index maps.
 At 53% starting utilization the core is then (13,040 + 2,780) / 0.53 = 29,900 um2, so with a ratio of 1.5 the die is
-about 212 x 141 um, the long axis west to east. The floorplan stage derives the outline from the netlist's area in
-the same way. Four lanes are kept, because three cannot reach 192 cycles a block.
+about 212 x 141 um, the long axis west to east. Four lanes are kept, because three cannot reach 192 cycles a block.
+The netlist frozen with the RTL has 10,572 um2 of cells, so at 53% the core is (10,572 + 2,782) / 0.53 = 25,196 um2,
+and with whole rows and sites and a margin of 1.08 um the die is 197.15 x 131.49 um (25,924 um2, a core of 25,219 um2). That outline is frozen with the RTL, and
+the floorplan stage takes it as given rather than deriving it from each netlist.
 
 The through-bus runs in a corridor about 30 um high. Its 513 pins on each of the west and east edges use M4 and
 M6 at every second track: 30 / (2 x 0.048) = 312 slots on M4 and 30 / (2 x 0.064) = 234 on M6, 546 in all. M6
@@ -272,7 +274,8 @@ classifier, the index mapper and the two block buffers (21.6 um high). The input
 north edge, with a block buffer on either side, pins facing the center. South of the corridor the four lanes are
 vertical slices of about 44 um. Each lane has a macro column of its context table and output buffer (61.6 um
 together), with the output buffer at the south end and the pins facing the lane's logic. The columns of lanes 0 and
-3 are flush with the west and east edges. The packer, the ring node and the BIST controller sit in the middle of
+1 stand back to back on the boundary between their slices, as do those of lanes 2 and 3, so that all four lie under a
+VDD bump column. The packer, the ring node and the BIST controller sit in the middle of
 the south edge, under the output pins. Only the mapper's lane bus (about 60 signals) and the reject path cross the
 corridor, on vertical layers.
 
@@ -281,19 +284,28 @@ Signals use M1 to M7, and M8 and M9 carry power only.
 Power grid and IR drop
 ----------------------
 
-Each macro counts 3 mW when active, 30 mW in all. Logic and clock were estimated at 20 to 25 mW at 850 MHz, so
-the worst-case workload is about 55 mW, and the grid is sized for 1.25 times that, about 70 mW (100 mA at 0.7 V).
+Each macro counts at least 3 mW when active. At 850 MHz the typical Liberty of the context table and the output
+buffer gives about 4.7 mW, from their two clock pins, and that of the block buffer about 2.4 mW, to which 0.8 mW is
+added. The ten macros then count 8 x 4.7 + 2 x 3.2 = 44 mW. Logic and clock were estimated at 20 to 25 mW, so the
+worst-case workload is about 67 mW, and the grid is sized for 1.25 times that, about 84 mW (120 mA at 0.7 V).
 Static drop scales with current, so 3% at 1.25 times the workload power is 2.4% at the workload power, which is the
-limit that the sign-off check applies to the functional workload.
+limit that the sign-off check applies to the functional workload. The sign-off's power check measured 68.7 mW on
+layout run pnr-11, of which the macros take 44.1 mW.
 
 The grid has M1 and M2 rails, M5 and M6 straps (M6 kept sparse over the corridor), M7 straps, and an M8 and M9 mesh.
 Each rail's bumps lie on a 50 um square lattice. The block is assumed placed with a VDD bump over its center, so VDD
 bumps stand at (xc + 50i, yc + 50j) and VSS bumps at (xc + 25 + 50i, yc + 25 + 50j) um from the die's center (xc,
-yc), each taken where it lies inside the die. On the die of about 178 um first estimated no edge would have been
-more than about 40 um from a bump of either rail. The die of 197.6 um that the trial netlist needs puts the west and
-east edges about 49 um from the nearest VDD bump column, and the macros of lanes 0 and 3 at those edges carry the
-largest drop. Each bump is a 15 um pad that feeds every M9 strap under it at points 2.5 um apart. M8 and M9 straps
-of 1.6 um stand at a 6 um pitch.
+yc), each taken where it lies inside the die. The VDD bump columns then fall near the slice boundaries at 49 um and
+148 um, which is where the lane macro columns stand. Each bump is a 15 um pad that feeds every M9 strap under it at
+points 2.5 um apart. M8 and M9 straps of 1.6 um stand at a 6 um pitch.
+
+A macro draws about 6.7 mA through M4 supply stripes 0.096 um wide, 0.77 or 1.54 um apart. The core's M5 straps
+(0.12 um at a 5.4 um pitch) cross each stripe of an 8.4 um wide macro only once or twice, and its M7 straps (10.8 um
+pitch) may miss a macro. On layout run pnr-10 the output buffer of lane 0 read 18.5 mV while the cells beside it read
+at most 8.3 mV, so more than half of the drop lay between the grid and the macro's stripes. Each macro therefore
+has a grid of its own: M5 straps of 0.312 um at a 2 um pitch that cross every stripe, with cuts at each crossing, and
+M7 straps of 0.544 um at a 4 um pitch over the macro, joined to the core's M6 and M8. M6 keeps the core's pitch, so
+that wires still cross the macro columns. The straps stay 0.9 um clear of the macro's signal pins.
 
 In shift, all flops of one group toggle in one 1.25 ns window. The shift-window check takes, for each group, that
 group's switching in an alternating shift pattern averaged over its window, with the other groups at clock and

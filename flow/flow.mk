@@ -4,7 +4,7 @@ PNR_RESULTS ?= build/pnr
 PNR_LOGS ?= $(PNR_RESULTS)/logs
 PNR_NETLIST ?= build/synth/eremurus_txc.v
 PNR_SDC ?= constraints/flow.sdc
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 PNR_CORNERS ?= slow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PNR_RESULTS PNR_NETLIST PNR_SDC PNR_THREADS PNR_CORNERS PLATFORM_DIR
