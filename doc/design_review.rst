@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work against the requirements alone, and a second set of cases was worked
 through the plan later. Each row gives the failing case, its severity, the fix that the plan and the
 specification now carry, and the test or run that covers it. The status column gives the result of that test or run on
-the design as it stands, from the sign-off run recorded in runs/.
+release 1.0, from sign-off run signoff-03 on layout run pnr-12 and the own checks of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -24,22 +24,22 @@ the design as it stands, from the sign-off run recorded in runs/.
        every write in flight; forwarding and valid-setting match address and parity.
      - bench run ``lane_r1`` (back-to-back blocks with equal first and last contexts, two and eight colors),
        bit-exact against the model
-     - passes on the RTL and both netlists
+     - passes on the RTL and both netlists (signoff-03)
    * - R2
      - A rejected block in a single-port buffer waited behind three lane records, and rejected records of 129
        words could not keep up with 128-cycle blocks.
      - serious
-     - The reject source takes the packer at the next record boundary and fills a FIFO (22 words, see the plan) from the cycle after
-       the block ends. The specification states 129 cycles a block for rejected blocks.
+     - The reject source takes the packer at the next record boundary and fills a FIFO (22 words, see the plan)
+       from the cycle after the block ends. The specification states 129 cycles a block for rejected blocks.
      - bench run ``rejects`` (runs of rejected blocks, and alternating rejected and eight-color blocks)
-     - passes on the RTL and both netlists
+     - passes on the RTL and both netlists (signoff-03)
    * - R3
      - The stagger phase counter was clocked through its own gate and scanned, so only one group ever shifted.
      - serious
      - The counter runs on the ungated clock, is not scanned and is held at zero while ``scan_en`` is low.
      - bench run ``test_modes`` (through-bus stage pattern in shift) and the shift simulation through every chain
        on the final netlist
-     - passes: bench, and the shift simulation of the final netlist
+     - passes: bench (signoff-03), and the shift simulation of the final netlist of pnr-12
    * - R4
      - BIST started with blocks in flight, and afterwards the packer sent March patterns under real coordinates.
      - serious
@@ -48,14 +48,13 @@ the design as it stands, from the sign-off run recorded in runs/.
      - bench run ``bist`` (busy answer in traffic, start once idle, blocks after BIST checked, a stuck data bit
        planted in each macro in turn and reported with the macro and its first failing address, and a passing test
        once the faults are removed)
-     - passes on the RTL and both netlists, the planted faults included (bench and gate-level checks of the
-       sign-off command, not yet in a recorded sign-off run)
+     - passes on the RTL and both netlists, the planted faults included (signoff-03)
    * - R5
      - Bumps placed from the lower-left corner left the west and south edges 50 um from any VSS bump.
      - serious
      - Each rail's lattice is placed about the die's center, VSS offset by (25, 25) um.
      - sign-off IR check with these sources, and the shift-window IR script
-     - open: the functional drop misses 2.4% (see signoff/pending)
+     - passes: functional drop 2.07% on VDD and 1.98% on VSS (signoff-03), worst shift window 2.41% (pnr-12)
    * - R6
      - Placement growth (hold buffers at 1,290 macro inputs and on shift paths) was not budgeted.
      - serious
@@ -75,7 +74,7 @@ the design as it stands, from the sign-off run recorded in runs/.
      - The pass-through register has no reset, so a frame that meets the reset is forwarded unanswered; the
        specification states from which edge frames are taken.
      - bench run ``reset_ring`` (a frame in every ring cycle around the release)
-     - passes on the RTL and both netlists
+     - passes on the RTL and both netlists (signoff-03)
    * - S1
      - An old text record for block (5,7) could leave after a newer rejected or two-color record for the same
        coordinates, so the receiver painted old content over new.
@@ -83,13 +82,13 @@ the design as it stands, from the sign-off run recorded in runs/.
      - The order table holds a block whose coordinates match an older block in flight until that record has left;
        order is free only between different coordinates.
      - bench run ``same_xy``
-     - passes on the RTL and both netlists
+     - passes on the RTL and both netlists (signoff-03)
    * - S2
      - A run of rejected blocks won every record boundary, so a finished lane record waited for the whole run.
      - serious
      - After each rejected record one waiting lane record goes first.
      - bench run ``rejects``
-     - passes on the RTL and both netlists
+     - passes on the RTL and both netlists (signoff-03)
    * - S3
      - Stagger groups laid out as lane slices drew each shift window's current from a quarter of the die, and the
        grid was sized for the functional workload only.
@@ -97,7 +96,7 @@ the design as it stands, from the sign-off run recorded in runs/.
      - Groups are not physical slices; the shared units and the through-bus stages that fill each group lie across
        the die. The shift-window power is estimated from the placed netlist and the grid sized for the larger case.
      - shift-window IR script on the routed design
-     - passes: shift-window check at or below 2.2% after the bits were interleaved
+     - passes: shift-window check at most 2.41% (pnr-12)
    * - S4
      - ``scan_en`` works against 1.25 ns gate edges but had a 2 ns budget and case analysis in every mode, so a
        change while ``clk`` ran could shift a group once too often.
@@ -106,7 +105,7 @@ the design as it stands, from the sign-off run recorded in runs/.
        ``scan_en`` by case analysis, as the mode table states; the layout's constraints leave it free and bound it
        to one shift period.
      - layout timing with those constraints, and bench run ``test_modes``, which stops ``clk`` around each change
-     - passes: layout timing and bench run
+     - passes: layout timing and bench run (signoff-03)
    * - S5
      - A delayed core-register answer met a passing frame, or a second core access arrived during the crossing,
        and one frame was lost.
@@ -114,11 +113,11 @@ the design as it stands, from the sign-off run recorded in runs/.
      - A delayed answer waits for a free ring cycle, and a second core access is forwarded unchanged; both rules
        are in the specification.
      - bench run ``ring``
-     - passes on the RTL and both netlists
+     - passes on the RTL and both netlists (signoff-03)
    * - S6
      - No minimum reset length was given, so a short core reset could fall between two ring edges and a write in
        the crossing executed twice.
      - serious
      - Both resets must last 8 ``ring_clk`` periods with both clocks running.
      - bench runs ``reset_core``, ``reset_ring`` and ``reset_both`` at that length
-     - passes on the RTL and both netlists
+     - passes on the RTL and both netlists (signoff-03)

@@ -6,9 +6,9 @@ in ASAP7, with ten SRAM macros inside, a core clock of 850 MHz, a register ring 
 staggered-clock scan in four groups. The 512-bit frame-capture bus of the chip crosses it from the west edge to the
 east edge in two pipeline stages. This guide tells you how to place, supply, clock, time and test the block.
 
-The block is not signed off yet. Sign-off run signoff-02 on layout run pnr-10 passed every check in all four modes
-except the functional static IR drop, which is described under Supply and power. Figures in this guide come from
-those two runs unless another run is named, and they will change with the final layout.
+Release 1.0 is signed off. Sign-off run signoff-03 on layout run pnr-12 passed every check in all four modes at
+SS, TT and FF, and the project's own checks passed on the same layout. Figures in this guide come from those two runs
+unless another run is named.
 
 Hand-off views
 --------------
@@ -108,18 +108,18 @@ these bumps alone.
      - power
      - run
    * - functional, worst-case all-lanes text workload, typical corner
-     - 96.7 mW, of which the ten macros take 72.5 mW
-     - signoff-02
+     - 68.7 mW, of which the ten macros take 44.1 mW
+     - signoff-03
    * - scan shift, one group's switching averaged over its 1.25 ns window
-     - 58.4 to 63.4 mW, depending on the group
-     - shift-window check on pnr-10
+     - 58.6 to 63.5 mW, depending on the group
+     - shift-window check on pnr-12
    * - scan capture and memory BIST
      - not measured
      -
 
-In signoff-02 each macro was counted at its typical Liberty's power plus 3 mW. The sign-off configuration now
-counts a macro at its typical power but at least 3 mW, as the requirements do, so the functional power and drop of
-the next sign-off run are expected to be lower.
+Each context table and output buffer counts at its typical Liberty power, about 4.7 mW at 850 MHz, and each block
+buffer at its typical Liberty power plus 0.8 mW, so that no macro counts less than the 3 mW that the specification
+gives an active macro.
 
 .. list-table:: Static IR drop of the block, from ideal bumps
    :header-rows: 1
@@ -131,20 +131,20 @@ the next sign-off run are expected to be lower.
      - run
    * - functional workload
      - 2.4%
-     - 4.22% (29.5 mV)
-     - 3.92% (27.5 mV)
-     - signoff-02
+     - 2.07% (14.5 mV)
+     - 1.98% (13.9 mV)
+     - signoff-03
    * - worst shift window
      - 3%
-     - 2.15% (group 1)
-     - 1.93% (group 1)
-     - shift-window check on pnr-10
+     - 2.41% (group 1)
+     - 2.22% (group 1)
+     - shift-window check on pnr-12
 
 The functional limit of 2.4% is the specification's 3% at 1.25 times the workload power, since static drop scales
-with current. The functional drop misses it at the output buffers of lanes 0 and 3, in the south-west and south-east
-corners, about 49 um from the nearest VDD bump column. Every shift window meets its limit. The drop of your package
-and bump network comes on top of the block's own, so the limit is shared out between the levels. ``ir_maps.txt``
-lists the worst point of every map.
+with current. The worst point of every case but the windows of groups 2 and 3 lies in the stage-1 column of the
+through-bus against the west edge, whose flops toggle every cycle. Each macro is fed from straps of its own, so the
+macros are not the worst points. The drop of your package and bump network comes on top of the block's own, so
+the limit is shared out between the levels. ``ir_maps.txt`` lists the worst point of every map.
 
 Clocks and modes
 ----------------
@@ -205,7 +205,7 @@ Clocks and modes
 
 In test mode the ring domain is clocked from group 3's clock through a clock mux, so ``ring_clk`` is not used in
 shift or capture. Each clock reaches its registers through the block's own tree. The mean arrival of ``clk`` at the
-registers is 404 ps at SS and 218 ps at FF (signoff-02), and the timing models carry the latency as clock tree path
+registers is 392 ps at SS and 213 ps at FF (signoff-03), and the timing models carry the latency as clock tree path
 arcs, so balance your tree to them.
 
 Changing ``scan_en``
@@ -276,7 +276,7 @@ Port budgets and timing exceptions
 ----------------------------------
 
 Every data port is registered next to its pin. Each budget counts from the mean clock arrival at the block's registers,
-and the port registers lie within 18.7 ps of that mean (signoff-02). In the mode SDC files, each port delay names a
+and the port registers lie within 17.2 ps of that mean (signoff-03). In the mode SDC files, each port delay names a
 ``-reference_pin``, the clock pin of the register nearest the mean arrival at both corners, which stands for that
 mean. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving every input and 4 fF on every output.
 
@@ -353,7 +353,7 @@ Each model is written from the final layout and its parasitics with the function
 that corner alone, and without input drivers. A model written with several corners loaded would give the fast view
 the slow clock-to-output, and a driver on the clock port would be counted into every arc, where your tree drives
 that port. Setup and hold arcs count from the clock at the block's ``clk`` and ``ring_clk`` ports, so the hold
-time of an input includes the block's clock latency, about 280 ps at SS in layout run pnr-10. The models leave out
+time of an input includes the block's clock latency, up to about 290 ps at SS in layout run pnr-12. The models leave out
 the following.
 
 * The bounded paths of the ring crossing, and the false paths to ``scan_out``. The models still give ``scan_out`` a
@@ -398,7 +398,7 @@ lower-left corner.
      - ``ring_*``, ``out_t*``, the clocks, resets, ``test_mode`` and the scan ports, on M5
 
 The through-bus uses M4 and M6 at every second track, and each bit leaves the east edge on the track and layer on
-which it enters the west edge, so the bus needs no crossing outside the block. In layout run pnr-10 it spans y =
+which it enters the west edge, so the bus needs no crossing outside the block. In layout run pnr-12 it spans y =
 76.9 to 105.9 um on both edges. Route both neighbors' buses to the same order.
 
 Scan and test modes
@@ -438,7 +438,7 @@ after group 0. Apply ``scan_in[k]`` and sample ``scan_out[k]`` against the edges
 <chains>``, then each chain as ``chain <index> <group> <scan_in> <scan_out> <length>`` followed by its flops in
 shift order, from ``scan_in`` to ``scan_out``. Every scan flop drives the chain from QN, so each flop inverts the
 shifted bit and a chain of odd length delivers the complement of its input. The chains hold 1,295 to 1,357 flops
-(pnr-10). The two flops of the phase counter are the only ones outside the chains.
+(pnr-12). The two flops of the phase counter are the only ones outside the chains.
 
 For capture, hold ``test_mode`` high and ``scan_en`` low and pulse ``clk`` at up to 200 MHz. Every stagger gate is
 then open and one clock reaches every register. Change ``scan_en`` between shift and capture only as described
@@ -456,7 +456,7 @@ because the kit has no layout of them. The following rest on those models and ar
 
 * Setup and hold of every path into and out of a macro, at SS and FF, including BIST at 850 MHz. These paths
   carry a further 10% derate each way.
-* The functional power and the functional IR drop, in which the macros take 72.5 of 96.7 mW, and the macros' part
+* The functional power and the functional IR drop, in which the macros take 44.1 of 68.7 mW, and the macros' part
   of each shift window.
 * DRC and LVS of the block, since the macro cells in its GDS are empty.
 

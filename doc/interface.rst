@@ -124,7 +124,8 @@ Input blocks
 
 A block is 128 beats in raster order. Beat b holds pixels 2b and 2b+1, with pixel p at row p/16 and column p mod 16,
 and the first of the two pixels in ``in_tdata[31:0]``. The beat that starts a block carries the block's
-coordinates in ``in_tuser``, in units of blocks; ``in_tuser`` of the other beats is ignored. Beat 127 has ``in_tlast`` high.
+coordinates in ``in_tuser``, in units of blocks; ``in_tuser`` of the other beats is ignored. Beat 127 has ``in_tlast``
+high.
 
 Framing errors are handled as follows.
 
@@ -174,7 +175,8 @@ Arithmetic coder
 The coder is the binary arithmetic encoder of H.264 CABAC (ITU-T Recommendation H.264, clause 9.3.4.2, the
 processes EncodeDecision, RenormE and PutBit), with the LPS range table and the state transition table of the
 decoding process in clause 9.3.3.2 (Table 9-44 for rangeTabLPS and Table 9-45 for transIdxLPS and transIdxMPS).
-Only the regular decision path is used. At the start of every block the coder is set to low = 0, range = 510, firstBitFlag = 1 and
+Only the regular decision path is used. At the start of every block the coder is set to low = 0, range = 510,
+firstBitFlag = 1 and
 bitsOutstanding = 0.
 
 For each decision with state (s, mps) and bin b:

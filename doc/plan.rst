@@ -170,7 +170,8 @@ the chains. In func, capture and bist the four gates are open.
 Group k holds lane k and a share of the shared units, chosen so that the four groups' flop counts lie within 5% of
 each other: the input stage and classifier in group 0, the mapper and order table in group 1, the reject source in
 group 2, and the packer, registers, BIST and ring crossing in group 3, with the through-bus bits split to even out
-the rest. The sixteen chains then lie within 5%. The groups are not physical slices: the shared units and the through-bus stages that fill groups 0 to 3 lie across
+the rest. The sixteen chains then lie within 5%. The groups are not physical slices: the shared units and the
+through-bus stages that fill groups 0 to 3 lie across
 the die, which spreads each shift window's current over more of the grid. In test mode the ring domain's flops
 are clocked from group 3's clock through the wrapped clock mux.
 
@@ -261,7 +262,8 @@ cells and 13,040 um2 at four lanes, with 21,000 registers against 13,500 estimat
 At 53% starting utilization the core is then (13,040 + 2,780) / 0.53 = 29,900 um2, so with a ratio of 1.5 the die is
 about 212 x 141 um, the long axis west to east. Four lanes are kept, because three cannot reach 192 cycles a block.
 The netlist frozen with the RTL has 10,572 um2 of cells, so at 53% the core is (10,572 + 2,782) / 0.53 = 25,196 um2,
-and with whole rows and sites and a margin of 1.08 um the die is 197.15 x 131.49 um (25,924 um2, a core of 25,219 um2). That outline is frozen with the RTL, and
+and with whole rows and sites and a margin of 1.08 um the die is 197.15 x 131.49 um (25,924 um2, a core of 25,219
+um2). That outline is frozen with the RTL, and
 the floorplan stage takes it as given rather than deriving it from each netlist.
 
 The through-bus runs in a corridor about 30 um high. Its 513 pins on each of the west and east edges use M4 and
@@ -316,7 +318,8 @@ Test
 
 Sixteen chains, four in each group, are stitched by location after global placement and balanced within 5%.
 Synthesis turns register enables of four bits or more into clock gates, and the scan swap stage ties their test
-enables to ``scan_en``, so that in shift every gated branch passes its group's clock. A shift simulation through every chain on the final netlist checks
+enables to ``scan_en``, so that in shift every gated branch passes its group's clock. A shift simulation through every
+chain on the final netlist checks
 their length and order and the stagger order of the group clocks.
 
 Memory BIST runs March C- on all ten macros at 850 MHz, started and read through the ring. A start is accepted only

@@ -207,6 +207,30 @@ setting. A record covers each run that decided something.
      - 73,043
      - 64.7%
      - 2,096, 2,222, ECO rounds
+   * - pnr-11
+     - 2026-12-23
+     - 61,623
+     - final views
+     - +147.9 (routed), +69.4 (placed)
+     - 0
+     - +8.5 (routed), +10.1 (ECO)
+     - 0 (147 edges)
+     - 0
+     - 73,220
+     - 64.7%
+     - 1,939, 2,081, 2,100
+   * - pnr-12
+     - 2026-12-23
+     - 61,623
+     - final views
+     - as pnr-11
+     - 0
+     - as pnr-11
+     - as pnr-11
+     - 0
+     - 73,220
+     - 64.7%
+     - as pnr-11
 
 What each run changed:
 
@@ -237,6 +261,12 @@ What each run changed:
 - pnr-10: pnr-08's ECO and pnr-09's changes together, from synthesis to the final views in ``build/``
   with 8 threads, at commit c41ab33 with the RTL of 6dfa507. Sign-off run signoff-02 judged it
   (`signoff-02`_); signoff-01 judged pnr-07 (`signoff-01`_).
+- pnr-11: each macro fed from straps of its own, the lane macro columns back to back under the VDD bump
+  columns, and the outline frozen with the RTL taken as given (`pnr-11-macro-feed`_), from synthesis to the
+  final views in ``build/`` with 8 threads at commit 1ba8c4c.
+- pnr-12: ``make signoff`` in a fresh clone at commit f6a8aa2, which rebuilt pnr-11's flow with 8 threads.
+  Its final DEF and GDS have the same SHA-256 digests as pnr-11's. Sign-off run signoff-03 judged it
+  (`signoff-03`_).
 
 .. _pnr-01-scan-enable-and-budgets: pnr-01-scan-enable-and-budgets.rst
 .. _pnr-02-macro-clock-load: pnr-02-macro-clock-load.rst
@@ -247,6 +277,8 @@ What each run changed:
 .. _pnr-09-shift-window-ir: pnr-09-shift-window-ir.rst
 .. _signoff-01: signoff-01.rst
 .. _signoff-02: signoff-02.rst
+.. _pnr-11-macro-feed: pnr-11-macro-feed.rst
+.. _signoff-03: signoff-03.rst
 
 Time of each stage
 ------------------

@@ -118,7 +118,8 @@ With both changes the worst window is group 1 on VDD at (4.0, 93.2) um, in the c
 
 The interleaving alone moves the worst point of window 0 from the corridor to lane 0's output buffer at
 (5.3, 15.0) um, and raises window 1 in the corridor to 2.43%, since group 1's bits now lie along the whole
-column as well. The windows drew 0.2 to 2.4 mW more than before, mostly in the memories and the clock tree, and the figures
+column as well. The windows drew 0.2 to 2.4 mW more than before, mostly in the memories and the clock tree, and the
+figures
 include it.
 
 Two other settings were measured. M8 straps at a 5 um pitch gave 2.62% in window 0, but their spacing of
@@ -138,7 +139,8 @@ Checks on the layout with both changes
 
 * Timing after the routed ECO: setup +201.5 ps, hold +10.1 ps at both corners, 2,242 hold buffers against
   2,524 in the rebuild.
-* ``make check-floorplan``: 16 passed, every through-bus flop inside its edge column, chains 1,295 to 1,357 flops (4.6%).
+* ``make check-floorplan``: 16 passed, every through-bus flop inside its edge column, chains 1,295 to 1,357 flops
+  (4.6%).
 * The bench runs ``+test=test_modes``, ``+test=workload`` and ``+test=reset_both`` on the RTL passed. In shift,
   255, 207, 1 and 50 output bits moved with groups 0 to 3, each with one group only.
 * The sign-off grid, routing and DRC checks on the final layout passed, with the deck run on 56 of the 280
