@@ -231,6 +231,18 @@ setting. A record covers each run that decided something.
      - 73,220
      - 64.7%
      - as pnr-11
+   * - pnr-13
+     - 2026-12-23
+     - 61,623
+     - final views
+     - as pnr-11
+     - 0
+     - as pnr-11
+     - as pnr-11
+     - 0
+     - 73,220
+     - 64.7%
+     - as pnr-11
 
 What each run changed:
 
@@ -267,6 +279,9 @@ What each run changed:
 - pnr-12: ``make signoff`` in a fresh clone at commit f6a8aa2, which rebuilt pnr-11's flow with 8 threads.
   Its final DEF and GDS have the same SHA-256 digests as pnr-11's. Sign-off run signoff-03 judged it
   (`signoff-03`_).
+- pnr-13: ``make signoff`` in a fresh clone at commit a2e9e38 (the flow of f6a8aa2) on a replaced machine,
+  with 8 threads. Its final DEF and GDS have the same SHA-256 digests as pnr-11's. Sign-off run signoff-04
+  and the release bars judged it (`signoff-04`_).
 
 .. _pnr-01-scan-enable-and-budgets: pnr-01-scan-enable-and-budgets.rst
 .. _pnr-02-macro-clock-load: pnr-02-macro-clock-load.rst
@@ -279,6 +294,7 @@ What each run changed:
 .. _signoff-02: signoff-02.rst
 .. _pnr-11-macro-feed: pnr-11-macro-feed.rst
 .. _signoff-03: signoff-03.rst
+.. _signoff-04: signoff-04.rst
 
 Time of each stage
 ------------------
