@@ -9,4 +9,7 @@ xcheck_simulator = poppy sim --top tb_xcheck --timescale 1ns/1ps --seed 1 \
     --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(abspath $(1))
 scan_simulator = poppy sim --top tb_scan_shift --timescale 1ns/1ps -nospecify --seed 1 \
     --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(abspath $(1))
+# The test-mode power run has two tops, the bench and the module that dumps the activity window.
+power_simulator = poppy sim --timescale 1ns/1ps -nospecify --seed 1 \
+    --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(abspath $(1))
 # ---------------------------------------------------------------------------
