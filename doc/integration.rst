@@ -7,8 +7,9 @@ staggered-clock scan in four groups. The 512-bit frame-capture bus of the chip c
 east edge in two pipeline stages. This guide tells you how to place, supply, clock, time and test the block.
 
 Release 1.0 is signed off. Sign-off run signoff-03 on layout run pnr-12 passed every check in all four modes at
-SS, TT and FF, and the project's own checks passed on the same layout. Figures in this guide come from those two runs
-unless another run is named.
+SS, TT and FF, and the project's own checks passed on the same layout. Layout run pnr-13, built from a fresh clone
+on another machine, reproduced pnr-12's DEF and GDS, and sign-off run signoff-04 and the release bars passed on it
+with the same figures. Figures in this guide come from those runs unless another run is named.
 
 Hand-off views
 --------------
@@ -57,6 +58,10 @@ and ``make handoff`` fails on the first view that fails its check.
      - static drop of the functional workload and of the shift window of each group K, each with its worst point,
        its figure and its run
      - the sign-off run's pin voltages and the shift-window check of the same layout
+   * - ``mode_power.csv``
+     - power of memory BIST and of scan capture at the typical corner, with the basis of each figure
+     - the BIST figure stands only if the activity window lies inside one March C- pass and at least 90% of the
+       netlist's pins take their activity from it
 
 ``make handoff-bad`` gives the model, abstract, GDS and SDC checks a bad input each, and ``make
 scan-sim-handoff-bad`` shifts the final netlist along a chain file with two flops swapped. Each must fail.
@@ -113,13 +118,24 @@ these bumps alone.
    * - scan shift, one group's switching averaged over its 1.25 ns window
      - 58.6 to 63.5 mW, depending on the group
      - shift-window check on pnr-12
-   * - scan capture and memory BIST
-     - not measured
-     -
+   * - memory BIST, March C- on all ten macros, typical corner
+     - 66.3 mW, of which the ten macros take 44.2 mW
+     - ``make handoff-power`` on pnr-13
+   * - scan capture at 200 MHz, estimate, typical corner
+     - 53.4 mW, of which the ten macros take 30.0 mW
+     - ``make handoff-power`` on pnr-13
 
 Each context table and output buffer counts at its typical Liberty power, about 4.7 mW at 850 MHz, and each block
 buffer at its typical Liberty power plus 0.8 mW, so that no macro counts less than the 3 mW that the specification
 gives an active macro.
+
+The BIST figure comes from the final netlist's own activity over 1.3 us inside the first March C- pass of the
+bench's ``bist`` case, in which the through-bus carries random words, as it may while the chip tests its memories.
+Of the 22 mW outside the macros, the run's power report gives 10.4 mW to the clock network, whose root gates stay
+open in BIST. The capture figure is an estimate without simulation: all four groups clocked at the 5 ns capture
+period with every flop toggling at each edge, and every macro at 3 mW. Averaged over the period it stays below the
+workload's power, but every flop switches on the same edge, so the current of one capture edge is about four times
+that of one shift edge. No IR map is made for either mode.
 
 .. list-table:: Static IR drop of the block, from ideal bumps
    :header-rows: 1

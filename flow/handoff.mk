@@ -22,8 +22,8 @@ HANDOFF_PINS := $(foreach edge,west east north south,$(HANDOFF)/pins_$(edge).txt
 HANDOFF_VIEWS := $(HANDOFF)/eremurus_txc.gds $(HANDOFF)/eremurus_txc.lef $(HANDOFF_COPIES) $(HANDOFF_SDCS) \
     $(HANDOFF_LIBS) $(HANDOFF)/scan_chains.txt $(HANDOFF_PINS)
 
-.PHONY: handoff handoff-liberty handoff-ir handoff-bad
-handoff: $(HANDOFF_VIEWS) handoff-liberty handoff-ir
+.PHONY: handoff handoff-liberty handoff-ir handoff-power handoff-bad
+handoff: $(HANDOFF_VIEWS) handoff-liberty handoff-ir handoff-power
 
 # Copy the GDS that sign-off judged, which the digest in its report must confirm
 $(HANDOFF)/eremurus_txc.gds: $(FINAL_GDS) $(wildcard $(HANDOFF_SIGNOFF_REPORT)) scripts/handoff_views.py
@@ -81,6 +81,27 @@ handoff-ir: $(FINAL_DEF)
 	    --limits signoff/eremurus_txc.limits.toml --signoff-run "$(HANDOFF_SIGNOFF_RUN)" --layout-run "$(HANDOFF_RUN)" \
 	    --out $(HANDOFF)
 
+# Measure the power of memory BIST from the final netlist's activity, and estimate that of scan capture
+MODE_POWER_WORK := build/mode_power
+mode_power_activity = rm -rf $(1) && $(PYTHON) scripts/mode_power.py --netlist $(PNR_LAYOUT)/eremurus_txc.v \
+    --design $(DESIGN_JSON) --config $(SIGNOFF_CONFIG) --cache $(SCAN_SIM_WORK) --work $(1) \
+    --simulator "$(call power_simulator,$(1)/cache)"
+mode_power_case = mkdir -p $(2) && MODE_POWER_CASE=$(1) MODE_POWER_DB=$(PNR_LAYOUT)/eremurus_txc.odb \
+    MODE_POWER_SPEF=$(PNR_LAYOUT)/eremurus_txc.spef MODE_POWER_VCD=$(4) MODE_POWER_SCOPE=$(3) \
+    MODE_POWER_CHAINS=$(PNR_CHAINS) MODE_POWER_WORK=$(2) \
+    $(call pnr_script,scripts/mode_power.tcl,$(2)/$(1).log) | grep --line-buffered '^mode-power:'
+MODE_POWER_VCD := $(MODE_POWER_WORK)/final/bist.vcd
+
+$(MODE_POWER_VCD): $(FINAL_DEF) scripts/mode_power.py
+	$(call mode_power_activity,$(MODE_POWER_WORK)/final)
+
+handoff-power: $(MODE_POWER_VCD) $(PNR_CHAINS)
+	$(call mode_power_case,bist,$(MODE_POWER_WORK)/final,tb_eremurus_txc/dut,$(MODE_POWER_VCD))
+	$(call mode_power_case,capture,$(MODE_POWER_WORK)/final,tb_eremurus_txc/dut,$(MODE_POWER_VCD))
+	@mkdir -p $(HANDOFF)
+	(echo "# Power of the test modes on layout run $(HANDOFF_RUN), typical corner; written by make handoff-power"; \
+	  cat $(MODE_POWER_WORK)/final/bist.csv; tail -n +2 $(MODE_POWER_WORK)/final/capture.csv) > $(HANDOFF)/mode_power.csv
+
 # Give each check of the views a bad input, which must fail it
 HANDOFF_BAD := $(HANDOFF)/bad
 handoff_expect_failure = if $(1) > $(HANDOFF_BAD)/$(2).log 2>&1; then \
@@ -89,8 +110,12 @@ handoff_expect_failure = if $(1) > $(HANDOFF_BAD)/$(2).log 2>&1; then \
     grep 'FAIL' $(HANDOFF_BAD)/$(2).log | tail -1; echo "handoff: $(3) failed, as expected"; \
   fi
 
-handoff-bad: $(HANDOFF_LIBS) $(HANDOFF)/eremurus_txc.lef $(HANDOFF)/eremurus_txc_func.sdc
+mode_power_bench_scope = $(call mode_power_case,bist,$(MODE_POWER_WORK)/bad_scope,tb_eremurus_txc,$(MODE_POWER_VCD))
+handoff-bad: $(HANDOFF_LIBS) $(HANDOFF)/eremurus_txc.lef $(HANDOFF)/eremurus_txc_func.sdc $(MODE_POWER_VCD)
 	@mkdir -p $(HANDOFF_BAD)
+	@$(call handoff_expect_failure,$(call mode_power_activity,$(MODE_POWER_WORK)/bad_window) \
+	    --length-ns 3000,long_window,the BIST activity window that outlasts the March pass)
+	@$(call handoff_expect_failure,$(mode_power_bench_scope),bench_scope,the BIST activity read at the bench's scope)
 	@$(call handoff_expect_failure,$(PYTHON) scripts/handoff_views.py liberty --slow $(HANDOFF)/eremurus_txc_fast.lib \
 	    --fast $(HANDOFF)/eremurus_txc_slow.lib --layout $(FINAL_DEF),swapped_views,the swapped timing views)
 	sed '0,/LAYER M6 ;/s//LAYER M5 ;/' $(HANDOFF)/eremurus_txc.lef > $(HANDOFF_BAD)/pin_on_m5.lef
