@@ -7,9 +7,10 @@ staggered-clock scan in four groups. The 512-bit frame-capture bus of the chip c
 east edge in two pipeline stages. This guide tells you how to place, supply, clock, time and test the block.
 
 Release 1.0 is signed off. Sign-off run signoff-03 on layout run pnr-12 passed every check in all four modes at
-SS, TT and FF, and the project's own checks passed on the same layout. Layout run pnr-13, built from a fresh clone
-on another machine, reproduced pnr-12's DEF and GDS, and sign-off run signoff-04 and the release bars passed on it
-with the same figures. Figures in this guide come from those runs unless another run is named.
+SS, TT and FF, and the project's own checks passed on the same layout. Layout runs pnr-13 and pnr-14, built from
+fresh clones on another machine, reproduced pnr-12's DEF and GDS, and sign-off runs signoff-04 and signoff-05 and the
+release bars passed on them with the same figures. Figures in this guide come from those runs unless another run is
+named.
 
 Hand-off views
 --------------
@@ -120,10 +121,10 @@ these bumps alone.
      - shift-window check on pnr-12
    * - memory BIST, March C- on all ten macros, typical corner
      - 66.3 mW, of which the ten macros take 44.2 mW
-     - ``make handoff-power`` on pnr-13
+     - ``make handoff-power`` on pnr-14
    * - scan capture at 200 MHz, estimate, typical corner
      - 53.4 mW, of which the ten macros take 30.0 mW
-     - ``make handoff-power`` on pnr-13
+     - ``make handoff-power`` on pnr-14
 
 Each context table and output buffer counts at its typical Liberty power, about 4.7 mW at 850 MHz, and each block
 buffer at its typical Liberty power plus 0.8 mW, so that no macro counts less than the 3 mW that the specification

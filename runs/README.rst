@@ -243,6 +243,18 @@ setting. A record covers each run that decided something.
      - 73,220
      - 64.7%
      - as pnr-11
+   * - pnr-14
+     - 2026-12-23
+     - 61,623
+     - final views
+     - as pnr-11
+     - 0
+     - as pnr-11
+     - as pnr-11
+     - 0
+     - 73,220
+     - 64.7%
+     - as pnr-11
 
 What each run changed:
 
@@ -282,6 +294,9 @@ What each run changed:
 - pnr-13: ``make signoff`` in a fresh clone at commit a2e9e38 (the flow of f6a8aa2) on a replaced machine,
   with 8 threads. Its final DEF and GDS have the same SHA-256 digests as pnr-11's. Sign-off run signoff-04
   and the release bars judged it (`signoff-04`_).
+- pnr-14: ``make signoff`` in a fresh clone at commit d016582, the release commit, with 8 threads. Its final
+  DEF and GDS have the same SHA-256 digests as pnr-11's. Sign-off run signoff-05 and the release bars judged
+  it (`signoff-05`_).
 
 .. _pnr-01-scan-enable-and-budgets: pnr-01-scan-enable-and-budgets.rst
 .. _pnr-02-macro-clock-load: pnr-02-macro-clock-load.rst
@@ -295,6 +310,7 @@ What each run changed:
 .. _pnr-11-macro-feed: pnr-11-macro-feed.rst
 .. _signoff-03: signoff-03.rst
 .. _signoff-04: signoff-04.rst
+.. _signoff-05: signoff-05.rst
 
 Time of each stage
 ------------------
