@@ -5,9 +5,31 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP := eremurus_txc
+PYTHON ?= python3
+
+# Speed grades, from the same RTL: GRADE=850 (850 MHz, release 1.0, the default) or GRADE=1g (1 GHz)
+# Each grade has its own design file, sign-off configuration and build folder. The core clock period of the
+# grade's design file reaches the constraints, the flow and the power scripts as CLK_PERIOD_PS.
+GRADE ?= 850
+ifeq ($(GRADE),850)
 DESIGN_JSON := design.json
 SIGNOFF_CONFIG := signoff/eremurus_txc.toml
-PYTHON ?= python3
+BUILD := build
+else ifeq ($(GRADE),1g)
+DESIGN_JSON := design_1g.json
+SIGNOFF_CONFIG := signoff/eremurus_txc_1g.toml
+BUILD := build/1g
+GRADE_FLOW := flow/grade_1g.mk
+else
+$(error GRADE=$(GRADE) is not a speed grade: use 850 or 1g)
+endif
+SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+SIGNOFF_LIMITS := signoff/$(SIGNOFF_NAME).limits.toml
+CLK_PERIOD_PS := $(shell $(PYTHON) -c 'import json; print(round(1000 * json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"]))')
+ifeq ($(CLK_PERIOD_PS),)
+$(error $(DESIGN_JSON) gives no core clock period)
+endif
+export CLK_PERIOD_PS GRADE
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -17,13 +39,17 @@ RTL_FILES := $(call design_list,files)
 RTL_INC := $(call design_list,inc)
 RTL_DEFINES := $(call design_list,defines)
 
-SYNTH_NETLIST := build/synth/$(TOP).v
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 
+# The grade's own layout settings come ahead of the flow's defaults
+ifdef GRADE_FLOW
+include $(GRADE_FLOW)
+endif
 -include flow/flow.mk
 
 # Layouts of the flow, as the sign-off configuration names them
-FINAL_DEF ?= build/layout/$(TOP).def
-FINAL_GDS ?= build/layout/$(TOP).gds
+FINAL_DEF ?= $(BUILD)/layout/$(TOP).def
+FINAL_GDS ?= $(BUILD)/layout/$(TOP).gds
 EQUIV_NETLIST ?= $(or $(PNR_PLACED_NETLIST),$(SYNTH_NETLIST))
 
 include tools/tools.mk
@@ -58,7 +84,7 @@ signoff-early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci
 
 # The own checks and the hand-off views follow the sign-off command, whatever its verdict
 SIGNOFF_ARGS ?=
@@ -68,7 +94,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) power-sources
 # Bump feed points of the power grid, from the die and the M9 straps in the grid's layout
 BUMP_DEF ?= $(PNR_RESULTS)/3_pdn.def
 power-sources: $(BUMP_DEF:.def=.odb)
-	$(PYTHON) signoff/power_sources.py $(BUMP_DEF) signoff/$(TOP).sources.toml
+	$(PYTHON) signoff/power_sources.py $(BUMP_DEF) signoff/$(SIGNOFF_NAME).sources.toml
 
 # Continuous integration
 ci: lint model-test signoff-ci check-floorplan equivalence signoff-early

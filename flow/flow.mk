@@ -1,8 +1,8 @@
 # Place and route flow
 
-PNR_RESULTS ?= build/pnr
+PNR_RESULTS ?= $(BUILD)/pnr
 PNR_LOGS ?= $(PNR_RESULTS)/logs
-PNR_NETLIST ?= build/synth/eremurus_txc.v
+PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= constraints/flow.sdc
 PNR_THREADS ?= 8
 PNR_CORNERS ?= slow
@@ -79,7 +79,7 @@ export SCAN_ENABLE_FANOUT ?= 24
 export PLACE_DENSITY ?= 0.65
 export PORT_BUFFER ?= BUFx2_ASAP7_75t_R
 
-PNR_SETUP = flow/setup.tcl flow/flow.mk
+PNR_SETUP = flow/setup.tcl flow/flow.mk $(GRADE_FLOW)
 PNR_PLACED_DEF = $(PNR_RESULTS)/4_place.def
 PNR_PLACED_NETLIST = $(PNR_RESULTS)/4_place.v
 PNR_CHAINS = $(PNR_RESULTS)/chains.txt
@@ -132,7 +132,7 @@ $(PNR_RESULTS)/5_cts.odb: $(PNR_RESULTS)/4_place.odb flow/cts.tcl $(PNR_SETUP)
 	$(call pnr_script,flow/cts.tcl,$(PNR_LOGS)/5_cts.log)
 
 # Routing, ECO and final views
-PNR_LAYOUT ?= build/layout
+PNR_LAYOUT ?= $(BUILD)/layout
 PNR_FINAL_FROM ?= 7_eco
 export PNR_LAYOUT PNR_FINAL_FROM
 FINAL_DEF ?= $(PNR_LAYOUT)/eremurus_txc.def

@@ -1,13 +1,13 @@
 # Hand-off views
 
-HANDOFF ?= build/handoff
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_CORNERS ?= slow fast
 HANDOFF_MODES ?= func shift capture bist
 HANDOFF_SDC ?= constraints/func.sdc
-HANDOFF_SIGNOFF_REPORT ?= build/signoff/eremurus_txc/report.json
-HANDOFF_IR ?= build/signoff/eremurus_txc/ir
-HANDOFF_SHIFT_IR ?= build/shift_ir/final
+HANDOFF_SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
+HANDOFF_IR ?= build/signoff/$(SIGNOFF_NAME)/ir
+HANDOFF_SHIFT_IR ?= $(BUILD)/shift_ir/final
 
 # Runs whose figures the IR maps carry, such as HANDOFF_RUN=pnr-12 HANDOFF_SIGNOFF_RUN=signoff-03
 # Without names, the maps name the commit that the layout was built from.
@@ -78,11 +78,11 @@ $(HANDOFF_PINS) &: $(FINAL_DEF) scripts/handoff_views.py
 # Draw the functional IR maps of the sign-off run and the maps of each shift window
 handoff-ir: $(FINAL_DEF)
 	$(PYTHON) scripts/handoff_views.py ir --layout $(FINAL_DEF) --ir $(HANDOFF_IR) --shift $(HANDOFF_SHIFT_IR) \
-	    --limits signoff/eremurus_txc.limits.toml --signoff-run "$(HANDOFF_SIGNOFF_RUN)" --layout-run "$(HANDOFF_RUN)" \
+	    --limits $(SIGNOFF_LIMITS) --signoff-run "$(HANDOFF_SIGNOFF_RUN)" --layout-run "$(HANDOFF_RUN)" \
 	    --out $(HANDOFF)
 
 # Measure the power of memory BIST from the final netlist's activity, and estimate that of scan capture
-MODE_POWER_WORK := build/mode_power
+MODE_POWER_WORK := $(BUILD)/mode_power
 mode_power_activity = rm -rf $(1) && $(PYTHON) scripts/mode_power.py --netlist $(PNR_LAYOUT)/eremurus_txc.v \
     --design $(DESIGN_JSON) --config $(SIGNOFF_CONFIG) --cache $(SCAN_SIM_WORK) --work $(1) \
     --simulator "$(call power_simulator,$(1)/cache)"
@@ -91,6 +91,10 @@ mode_power_case = mkdir -p $(2) && MODE_POWER_CASE=$(1) MODE_POWER_DB=$(PNR_LAYO
     MODE_POWER_CHAINS=$(PNR_CHAINS) MODE_POWER_WORK=$(2) \
     $(call pnr_script,scripts/mode_power.tcl,$(2)/$(1).log) | grep --line-buffered '^mode-power:'
 MODE_POWER_VCD := $(MODE_POWER_WORK)/final/bist.vcd
+# The block buffers' addition to their Liberty power, from the grade's limits
+MODE_POWER_BLOCK_BUFFER_MW := $(shell $(PYTHON) -c 'import tomllib; \
+    print(tomllib.load(open("$(SIGNOFF_LIMITS)", "rb"))["power"]["macro_mw"]["fakeram7_128x64"])')
+export MODE_POWER_BLOCK_BUFFER_MW
 
 $(MODE_POWER_VCD): $(FINAL_DEF) scripts/mode_power.py
 	$(call mode_power_activity,$(MODE_POWER_WORK)/final)

@@ -5,7 +5,7 @@ include tools/checks.mk
 .PHONY: xcheck xcheck-bad scan-sim scan-sim-final scan-sim-bad scan-sim-handoff-bad
 
 # Unknown outputs after reset, in a four-state run of the RTL from power-up
-XCHECK_WORK := build/xcheck
+XCHECK_WORK := $(BUILD)/xcheck
 xcheck_run = $(PYTHON) scripts/xcheck.py --design $(DESIGN_JSON) --config $(SIGNOFF_CONFIG) \
     --simulator "$(call xcheck_simulator,$(XCHECK_WORK)/cache)"
 
@@ -19,7 +19,7 @@ xcheck-bad:
 
 # Scan shift through every chain, on the placed netlist and on the final one
 # Each run starts from an empty folder, because the simulator's cache of a large netlist takes gigabytes.
-SCAN_SIM_WORK := build/scan_sim
+SCAN_SIM_WORK := $(BUILD)/scan_sim
 scan_sim_run = rm -rf $(SCAN_SIM_WORK)/$(1) && $(PYTHON) scripts/scan_sim.py --chains $(2) \
     --config $(SIGNOFF_CONFIG) --cache $(SCAN_SIM_WORK) --work $(SCAN_SIM_WORK)/$(1) \
     --simulator "$(call scan_simulator,$(SCAN_SIM_WORK)/$(1)/cache)"
@@ -58,14 +58,14 @@ targets-check-final: $(PNR_LAYOUT)/eremurus_txc.def $(PNR_CHAINS)
 
 # Swap every RVT and LVT cell of a copy of the placed layout for its SLVT twin, which must miss the SLVT share
 targets-check-bad: $(PNR_PLACED_DEF) $(PNR_CHAINS)
-	@mkdir -p build/targets
-	sed -E 's/(_ASAP7_75t_)(R|L) /\1SL /' $(PNR_PLACED_DEF) > build/targets/all_slvt.def
-	$(PYTHON) scripts/check_targets.py --def build/targets/all_slvt.def --chains $(PNR_CHAINS) --expect-miss "SLVT share"
+	@mkdir -p $(BUILD)/targets
+	sed -E 's/(_ASAP7_75t_)(R|L) /\1SL /' $(PNR_PLACED_DEF) > $(BUILD)/targets/all_slvt.def
+	$(PYTHON) scripts/check_targets.py --def $(BUILD)/targets/all_slvt.def --chains $(PNR_CHAINS) --expect-miss "SLVT share"
 
 # Static IR drop of each stagger group's shift window, on the final layout, and as an estimate on the placed one
 .PHONY: shift-ir shift-ir-placed shift-ir-bad
 
-SHIFT_IR_WORK := build/shift_ir
+SHIFT_IR_WORK := $(BUILD)/shift_ir
 shift_ir_run = rm -rf $(3) && mkdir -p $(3) && \
     SHIFT_IR_DB=$(1) SHIFT_IR_SPEF=$(2) SHIFT_IR_CHAINS=$(PNR_CHAINS) SHIFT_IR_WORK=$(3) $(4) \
     $(call pnr_script,scripts/shift_ir.tcl,$(3)/shift_ir.log) | grep --line-buffered '^shift-ir:'

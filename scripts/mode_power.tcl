@@ -28,13 +28,21 @@ foreach file $inputs {
 file mkdir $work
 
 # Plan figures: clocks, capture period and the active memory's least power
-set clock_period 1176.0
+# The core clock follows the speed grade. Capture runs at 5 ns in both grades, so the least power of an active
+# memory stays the 3 mW of the plan there.
+foreach name {CLK_PERIOD_PS MODE_POWER_BLOCK_BUFFER_MW} {
+  if {![info exists ::env($name)]} {
+    error "$name is not set"
+  }
+}
+set clock_period [expr {double($::env(CLK_PERIOD_PS))}]
 set ring_period 10000.0
 set capture_period 5000.0
 set macro_least 0.003
 
-# The specification's power figure counts each block buffer at its Liberty power and 0.8 mW more
-set macro_added {fakeram7_128x64 0.0008}
+# The specification's power figure counts each block buffer at its Liberty power and the grade's addition
+# (0.8 mW at 850 MHz, 0.85 mW at 1 GHz), which the build takes from the grade's limits
+set macro_added [list fakeram7_128x64 [expr {1e-3 * $::env(MODE_POWER_BLOCK_BUFFER_MW)}]]
 
 # Read the typical corner of every threshold, memories last, and the routed database with its wires
 foreach vt {RVT LVT SLVT} {

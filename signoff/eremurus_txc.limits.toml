@@ -112,3 +112,8 @@ max = 192
 figure = "die_area_um2"
 min = 25900
 max = 25950
+
+# Hold margin left in the block, since a chip's flat timing reads hold inside a block up to 6 ps worse
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006

@@ -9,22 +9,26 @@ synth = "build/synth/eremurus_txc.v"
 def = "build/layout/eremurus_txc.def"
 gds = "build/layout/eremurus_txc.gds"
 
-# Modes, the main one first
+# Modes, the main one first, each on the 850 MHz core clock (constraints/grade.sdc)
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { CLK_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+vars = { CLK_PERIOD_PS = "1176" }
 
 # Memories, with the project's own models
 [[macro]]

@@ -1,0 +1,1 @@
+# Layout settings of the 1 GHz speed grade, ahead of the flow's defaults
