@@ -67,6 +67,11 @@ if {[llength [get_cells -hierarchical -filter {ref_name =~ ICG*}]] == 0} {
 }
 set_dont_touch $placed_cells
 
+# The constraints take the core clock period of the speed grade from CLK_PERIOD_PS, which make sets from the
+# grade's design file. gatesyn only warns on an SDC line that it cannot run, so the period is checked here.
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is integer -strict $::env(CLK_PERIOD_PS)]} {
+    error "CLK_PERIOD_PS is not set: synthesize through make, which takes it from the grade's design file"
+}
 read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesize, keeping the inner stages for the equivalence check

@@ -17,7 +17,7 @@ export PNR_HOLD_OPTIONS ?= -hold_missed_only
 # gatesyn runs tools/synth.tcl on the slow corner of the kit, LVT, RVT and SLVT mixed, with the macros' typical
 # Liberty last. The script reads constraints/func.sdc, which sources /opt/signoff/sdc.tcl.
 SYNTH ?= gatesyn
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD)/synth
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 SYNTH_REPORTS := $(SYNTH_DIR)/reports
 export GATESYN_CACHE ?= $(abspath build/cache/liberty)
@@ -41,11 +41,11 @@ equivalence: eqcheck
 eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(PYTHON) tools/eqcheck.py --design $(DESIGN_JSON) --netlist $(EQUIV_NETLIST) --stages $(SYNTH_STAGES) \
 	    --libraries $(SYNTH_REPORTS)/libraries.txt \
-	    --work build/eqcheck --wall $(EQCHECK_WALL_S)
+	    --work $(BUILD)/eqcheck --wall $(EQCHECK_WALL_S)
 
 # ---------------------------------------------------------------------------
 # Simulation
 # Poppy runs the testbench once for each run that design.json lists, as the sign-off bench check does.
 .PHONY: sim
 sim:
-	$(PYTHON) tools/sim.py --design $(DESIGN_JSON) --config $(SIGNOFF_CONFIG) --work build/sim
+	$(PYTHON) tools/sim.py --design $(DESIGN_JSON) --config $(SIGNOFF_CONFIG) --work $(BUILD)/sim
