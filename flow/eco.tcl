@@ -28,6 +28,10 @@ if {"setup" in $::env(ECO_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
 repair_hold
+# Hold repair may size a buffer down to a delay cell that cannot drive its wire, so slew and load are
+# repaired again after it, with a margin for sign-off's own extraction; a later round, or sign-off, times hold
+# on what this changes.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 detailed_placement
 
 # Take the wires off every net whose pins changed or moved, so that only those are routed again

@@ -123,6 +123,7 @@ export MACRO_CLOCK_BUFFER ?= BUFx8_ASAP7_75t_R
 export MACRO_CLOCK_WIRE_COST ?= 1
 export SETUP_MARGIN ?= 0
 export HOLD_MARGIN ?= 10
+export ECO_SLEW_MARGIN ?= 10
 
 .PHONY: pnr-cts
 pnr-cts: $(PNR_RESULTS)/5_cts.odb

@@ -122,9 +122,11 @@ proc report_hold_buffers {label} {
 # HB1xp67 to HB4xp67 fall under the bar on fractional drives. Hold repair gets them, so that it pads a path
 # with one cell where it would take several buffers, and they are barred again for every other repair. The
 # tool layer adds the router's own options (PNR_HOLD_OPTIONS), which keep it to the ends under the margin.
+# Hold repair keeps the setup margin of the grade where it takes setup slack, so that it pads the branches
+# that need it and not a trunk that setup-critical branches share (0 ps at 850 MHz, as before).
 proc repair_hold {} {
   set delay_cells [get_lib_cells HB*xp67_ASAP7*]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(PNR_HOLD_OPTIONS)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) {*}$::env(PNR_HOLD_OPTIONS)
   set_dont_use $delay_cells
 }
