@@ -83,13 +83,15 @@ EARLY_INPUT ?= $(or $(PNR_PLACED_DEF),$(SYNTH_NETLIST))
 signoff-early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
+# The mutants and the coverage are the same RTL and bench in both grades, so the 1 GHz grade's run leaves them out
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j 8 --out $(BUILD)/signoff/ci
 
 # The own checks and the hand-off views follow the sign-off command, whatever its verdict
 SIGNOFF_ARGS ?=
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) power-sources
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; $(MAKE) -k own-checks handoff && exit $${status:-0}
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; $(MAKE) -k own-checks handoff hold-cost && exit $${status:-0}
 
 # Bump feed points of the power grid, from the die and the M9 straps in the grid's layout
 BUMP_DEF ?= $(PNR_RESULTS)/3_pdn.def
@@ -97,4 +99,9 @@ power-sources: $(BUMP_DEF:.def=.odb)
 	$(PYTHON) signoff/power_sources.py $(BUMP_DEF) signoff/$(SIGNOFF_NAME).sources.toml
 
 # Continuous integration
-ci: lint model-test signoff-ci check-floorplan equivalence signoff-early
+# Each grade's design file, bench and placed layout; the 1 GHz grade in a make of its own
+ci: lint model-test ci-grade
+	$(MAKE) GRADE=1g SIGNOFF_CI_CHECKS=lock,design,bench ci-grade
+
+.PHONY: ci-grade
+ci-grade: signoff-ci check-floorplan equivalence signoff-early

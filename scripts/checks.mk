@@ -86,4 +86,26 @@ shift-ir-bad: $(PNR_RESULTS)/4_place.odb $(PNR_CHAINS)
 # Every own check on the final layout, and every bad input
 .PHONY: own-checks own-checks-bad
 own-checks: xcheck scan-sim-final targets-check-final shift-ir
-own-checks-bad: xcheck-bad scan-sim-bad scan-sim-handoff-bad targets-check-bad shift-ir-bad
+own-checks-bad: xcheck-bad scan-sim-bad scan-sim-handoff-bad targets-check-bad shift-ir-bad hold-cost-bad
+
+# Cost of the hold repair on the final layout: hold buffers, their area and their share of the workload power,
+# from the sign-off power run's table of instances
+.PHONY: hold-cost hold-cost-bad
+HOLD_COST_POWER ?= build/signoff/$(SIGNOFF_NAME)/power/instances.tsv
+HOLD_COST_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+    asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
+hold_cost_run = $(PYTHON) scripts/hold_cost.py --def $(PNR_LAYOUT)/eremurus_txc.def --lef $(HOLD_COST_LEF)
+
+hold-cost: $(PNR_LAYOUT)/eremurus_txc.def
+	$(hold_cost_run) --power $(HOLD_COST_POWER) --label "the $(GRADE) grade's layout run $(HANDOFF_RUN)" \
+	    --out $(HANDOFF)/hold_cost.csv
+
+# A power table without its power column, which must stop the report
+hold-cost-bad: $(PNR_LAYOUT)/eremurus_txc.def
+	@mkdir -p $(BUILD)/hold_cost
+	cut -f 1,2,3 $(HOLD_COST_POWER) > $(BUILD)/hold_cost/no_total.tsv
+	if $(hold_cost_run) --power $(BUILD)/hold_cost/no_total.tsv --label bad --out $(BUILD)/hold_cost/bad.csv; then \
+	  echo "hold-cost: FAIL: a power table without total_w passed"; exit 1; \
+	else \
+	  echo "hold-cost: the power table without total_w failed, as expected"; \
+	fi
