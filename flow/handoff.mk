@@ -118,7 +118,7 @@ mode_power_bench_scope = $(call mode_power_case,bist,$(MODE_POWER_WORK)/bad_scop
 handoff-bad: $(HANDOFF_LIBS) $(HANDOFF)/eremurus_txc.lef $(HANDOFF)/eremurus_txc_func.sdc $(MODE_POWER_VCD)
 	@mkdir -p $(HANDOFF_BAD)
 	@$(call handoff_expect_failure,$(call mode_power_activity,$(MODE_POWER_WORK)/bad_window) \
-	    --length-ns 3000,long_window,the BIST activity window that outlasts the March pass)
+	    --length-cycles 2600,long_window,the BIST activity window that outlasts the March pass)
 	@$(call handoff_expect_failure,$(mode_power_bench_scope),bench_scope,the BIST activity read at the bench's scope)
 	@$(call handoff_expect_failure,$(PYTHON) scripts/handoff_views.py liberty --slow $(HANDOFF)/eremurus_txc_fast.lib \
 	    --fast $(HANDOFF)/eremurus_txc_slow.lib --layout $(FINAL_DEF),swapped_views,the swapped timing views)

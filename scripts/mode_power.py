@@ -85,8 +85,9 @@ def main():
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--cache", type=Path, help="folder for the cell models, shared with the scan shift simulation")
     parser.add_argument("--simulator", required=True, help="simulator command, to which -f FILES is added")
-    parser.add_argument("--settle-ns", type=float, default=100.0, help="from the BIST start to the window")
-    parser.add_argument("--length-ns", type=float, default=1300.0, help="the window, inside one March C- pass")
+    # The window counts in core clock cycles, so that it lies inside one March C- pass in either speed grade
+    parser.add_argument("--settle-cycles", type=int, default=85, help="from the BIST start to the window")
+    parser.add_argument("--length-cycles", type=int, default=1000, help="the window, inside one March C- pass")
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
     work = arguments.work.resolve()
@@ -113,10 +114,13 @@ def main():
     if unmodelled:
         fail(f"no model for {', '.join(unmodelled[:8])}")
     (work / "physical.v").write_text("".join(f"module {master};\nendmodule\n" for master in missing))
-    (work / "window.sv").write_text(window_module(RUNNING_FLOP, arguments.settle_ns, arguments.length_ns, vcd))
+    design = json.loads(arguments.design.read_text())
+    period = design["clocks"][0]["period_ns"]
+    settle_ns = round(arguments.settle_cycles * period, 3)
+    length_ns = round(arguments.length_cycles * period, 3)
+    (work / "window.sv").write_text(window_module(RUNNING_FLOP, settle_ns, length_ns, vcd))
 
     # Run the bench's BIST case on the netlist, with the window as a second top
-    design = json.loads(arguments.design.read_text())
     bench = design["bench"]
     words = [*(ROOT / name for name in bench["files"]), netlist, work / "window.sv"]
     for library in [models, work / "physical.v", scan_sim.CLOCK_GATE_MODEL, *memories]:
@@ -125,7 +129,6 @@ def main():
         words += ["-D", define]
     files = work / "files.f"
     files.write_text("\n".join(str(word) for word in words) + "\n")
-    period = design["clocks"][0]["period_ns"]
     command = [*shlex.split(arguments.simulator), "-f", str(files), "+test=bist", f"+period_ns={period}"]
     run(command, work / "run.log", arguments.timeout, cwd=ROOT)
 
@@ -140,7 +143,7 @@ def main():
         fail("the window does not lie inside a BIST pass")
     if not vcd.is_file() or vcd.stat().st_size == 0:
         fail(f"no activity was written to {vcd}")
-    print(f"mode-power: activity of {arguments.length_ns:g} ns of March C- in {vcd} "
+    print(f"mode-power: activity of {arguments.length_cycles} cycles ({length_ns:g} ns) of March C- in {vcd} "
           f"({vcd.stat().st_size / 1e6:.0f} MB)", flush=True)
 
 
