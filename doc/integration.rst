@@ -12,6 +12,21 @@ fresh clones on another machine, reproduced pnr-12's DEF and GDS, and sign-off r
 release bars passed on them with the same figures. Figures in this guide come from those runs unless another run is
 named.
 
+Speed grades and hold margin
+----------------------------
+
+The block comes in two speed grades from the same RTL, in the same outline and with the same pins: 850 MHz and
+1 GHz. Everything in this guide holds for both unless a figure names the 1 GHz grade. ``make handoff GRADE=1g``
+builds the 1 GHz grade's views into ``build/1g/handoff``; its constraints differ only in the core clock period and
+the one-period bounds. Sign-off run signoff-06 on layout run pnr-15 passed every check of the 1 GHz grade.
+
+Both grades leave at least 6 ps of hold slack at FF in every mode inside the block: 8.8 ps at 850 MHz (signoff-05)
+and 9.1 ps at 1 GHz (signoff-06). Flat timing of the chip reads hold inside a block 4 to 6 ps worse than the block
+alone, where the top's extraction and clock arrivals differ from the block's own, so the margin keeps the block's
+paths at or above 0 ps there. The flow repairs hold to 10 ps at both corners in every mode; the cost at 1 GHz is
+2,216 hold buffers and delay cells, 171 um2 or 1.3% of the cell area, and 0.24 mW or 0.3% of the workload power
+(``make hold-cost`` on pnr-15).
+
 Hand-off views
 --------------
 
@@ -125,12 +140,26 @@ these bumps alone.
    * - scan capture at 200 MHz, estimate, typical corner
      - 53.4 mW, of which the ten macros take 30.0 mW
      - ``make handoff-power`` on pnr-14
+   * - 1 GHz grade: functional workload, typical corner
+     - 80.2 mW, of which the ten macros take 51.5 mW
+     - signoff-06
+   * - 1 GHz grade: scan shift, one group's window
+     - 56.0 to 61.3 mW, depending on the group
+     - shift-window check on pnr-15
+   * - 1 GHz grade: memory BIST at 1 GHz
+     - 77.4 mW, of which the ten macros take 51.6 mW
+     - ``make handoff-power GRADE=1g`` on pnr-15
+   * - 1 GHz grade: scan capture at 200 MHz, estimate
+     - 53.3 mW, of which the ten macros take 30.0 mW
+     - ``make handoff-power GRADE=1g`` on pnr-15
 
 Each context table and output buffer counts at its typical Liberty power, about 4.7 mW at 850 MHz, and each block
 buffer at its typical Liberty power plus 0.8 mW, so that no macro counts less than the 3 mW that the specification
-gives an active macro.
+gives an active macro. In the 1 GHz grade the block buffers' addition is 0.85 mW, so that none counts less than
+3.53 mW, the 3 mW of the specification scaled to 1 GHz.
 
-The BIST figure comes from the final netlist's own activity over 1.3 us inside the first March C- pass of the
+The BIST figure comes from the final netlist's own activity over 1000 core clock cycles inside the first March C-
+pass (pnr-14's figure over 1.3 us) of the
 bench's ``bist`` case, in which the through-bus carries random words, as it may while the chip tests its memories.
 Of the 22 mW outside the macros, the run's power report gives 10.4 mW to the clock network, whose root gates stay
 open in BIST. The capture figure is an estimate without simulation: all four groups clocked at the 5 ns capture
@@ -175,7 +204,7 @@ Clocks and modes
      - modes
    * - ``clk``
      - ``clk``
-     - 1.176 ns (850 MHz)
+     - 1.176 ns (850 MHz), 1.000 ns in the 1 GHz grade
      - func, bist
    * - ``ring_clk``
      - ``ring_clk``
@@ -340,12 +369,14 @@ every delay.
    * - exception
      - modes
      - reason
-   * - paths between ``clk`` and ``ring_clk`` bounded to 1.176 ns without clock latency, hold not checked
+   * - paths between ``clk`` and ``ring_clk`` bounded to one core clock period
+     (1.176 ns, 1.000 ns in the 1 GHz grade) without clock latency, hold not checked
      - func, bist
      - The ring crossing holds each word from its request until the other side has taken it, and the request and
        acknowledge each pass a two-flop synchronizer. The bound lets a word settle before its request leaves the
        synchronizer.
-   * - paths from ``rst_n`` and ``ring_rst_n`` bounded to 1.176 ns without clock latency, hold not checked
+   * - paths from ``rst_n`` and ``ring_rst_n`` bounded to one core clock period
+     (1.176 ns, 1.000 ns in the 1 GHz grade) without clock latency, hold not checked
      - every mode
      - Both resets are asynchronous and enter through synchronizers, which must see a change within one cycle.
    * - paths from ``scan_in`` and to ``scan_out`` false

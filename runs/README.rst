@@ -255,6 +255,18 @@ setting. A record covers each run that decided something.
      - 73,220
      - 64.7%
      - as pnr-11
+   * - pnr-15 (1 GHz)
+     - 2026-12-23
+     - 61,633
+     - final views
+     - +42.7 (final)
+     - 0
+     - +10.1 (ECO)
+     - 0 (105 edges)
+     - 0
+     - 72,927
+     - 64.8%
+     - 2,027, 2,140, 2,203
 
 What each run changed:
 
@@ -297,6 +309,9 @@ What each run changed:
 - pnr-14: ``make signoff`` in a fresh clone at commit d016582, the release commit, with 8 threads. Its final
   DEF and GDS have the same SHA-256 digests as pnr-11's. Sign-off run signoff-05 and the release bars judged
   it (`signoff-05`_).
+- pnr-15: the 1 GHz grade, ``make signoff GRADE=1g`` in a fresh clone at commit 55f3a29, from the grade's
+  own synthesis to the final views in ``build/1g`` with 8 threads, after trials t1 to t6
+  (`pnr-15-one-gigahertz`_). Sign-off run signoff-06 judged it (`signoff-06`_).
 
 .. _pnr-01-scan-enable-and-budgets: pnr-01-scan-enable-and-budgets.rst
 .. _pnr-02-macro-clock-load: pnr-02-macro-clock-load.rst
@@ -308,6 +323,8 @@ What each run changed:
 .. _signoff-01: signoff-01.rst
 .. _signoff-02: signoff-02.rst
 .. _pnr-11-macro-feed: pnr-11-macro-feed.rst
+.. _pnr-15-one-gigahertz: pnr-15-one-gigahertz.rst
+.. _signoff-06: signoff-06.rst
 .. _signoff-03: signoff-03.rst
 .. _signoff-04: signoff-04.rst
 .. _signoff-05: signoff-05.rst

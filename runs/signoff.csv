@@ -13,3 +13,17 @@ eremurus_txc,setup_slack_ns,0.146096
 eremurus_txc,synth_cells,61623
 eremurus_txc,timed_endpoints,183796
 eremurus_txc,wire_length_um,539568
+eremurus_txc_1g,bench_block_cycles,192
+eremurus_txc_1g,cell_area_um2,13549.3
+eremurus_txc_1g,core_area_um2,25218.6
+eremurus_txc_1g,die_area_um2,25923.8
+eremurus_txc_1g,excepted_endpoints,488
+eremurus_txc_1g,exceptions,18
+eremurus_txc_1g,hold_slack_ns,0.00909
+eremurus_txc_1g,max_delays_ns,1
+eremurus_txc_1g,period_ns,1
+eremurus_txc_1g,power_mw,80.1527
+eremurus_txc_1g,setup_slack_ns,0.047218
+eremurus_txc_1g,synth_cells,61633
+eremurus_txc_1g,timed_endpoints,183796
+eremurus_txc_1g,wire_length_um,542824
