@@ -20,12 +20,13 @@ The block comes in two speed grades from the same RTL, in the same outline and w
 builds the 1 GHz grade's views into ``build/1g/handoff``; its constraints differ only in the core clock period and
 the one-period bounds. Sign-off run signoff-06 on layout run pnr-15 passed every check of the 1 GHz grade.
 
-Both grades leave at least 6 ps of hold slack at FF in every mode inside the block: 8.8 ps at 850 MHz (signoff-05)
-and 9.1 ps at 1 GHz (signoff-06). Flat timing of the chip reads hold inside a block 4 to 6 ps worse than the block
-alone, where the top's extraction and clock arrivals differ from the block's own, so the margin keeps the block's
-paths at or above 0 ps there. The flow repairs hold to 10 ps at both corners in every mode; the cost at 1 GHz is
-2,216 hold buffers and delay cells, 171 um2 or 1.3% of the cell area, and 0.24 mW or 0.3% of the workload power
-(``make hold-cost`` on pnr-15).
+Both grades leave at least 6 ps of hold slack at FF in every mode inside the block: 8.8 ps at 850 MHz (signoff-05) and
+9.1 ps at 1 GHz (signoff-06); signoff-07 judged the 850 MHz figure against that goal. Flat timing of the chip reads
+hold inside a block 4 to 6 ps worse than the block alone, where the top's extraction and clock arrivals differ from
+the block's own, so the margin keeps the block's paths at or above 0 ps there. The flow repairs hold to 10 ps at both
+corners in every mode; the cost at 1 GHz is 2,216 hold buffers and delay cells, 171 um2 or 1.3% of the cell area, and
+0.24 mW or 0.3% of the workload power (``make hold-cost`` on pnr-15). At 850 MHz it is 2,302 cells, 173 um2 and 0.25
+mW (on pnr-16).
 
 Hand-off views
 --------------
@@ -135,8 +136,8 @@ these bumps alone.
      - 58.6 to 63.5 mW, depending on the group
      - shift-window check on pnr-12
    * - memory BIST, March C- on all ten macros, typical corner
-     - 66.3 mW, of which the ten macros take 44.2 mW
-     - ``make handoff-power`` on pnr-14
+     - 66.4 mW, of which the ten macros take 44.2 mW
+     - ``make handoff-power`` on pnr-16
    * - scan capture at 200 MHz, estimate, typical corner
      - 53.4 mW, of which the ten macros take 30.0 mW
      - ``make handoff-power`` on pnr-14
@@ -159,7 +160,7 @@ gives an active macro. In the 1 GHz grade the block buffers' addition is 0.85 mW
 3.53 mW, the 3 mW of the specification scaled to 1 GHz.
 
 The BIST figure comes from the final netlist's own activity over 1000 core clock cycles inside the first March C-
-pass (pnr-14's figure over 1.3 us) of the
+pass of the
 bench's ``bist`` case, in which the through-bus carries random words, as it may while the chip tests its memories.
 Of the 22 mW outside the macros, the run's power report gives 10.4 mW to the clock network, whose root gates stay
 open in BIST. The capture figure is an estimate without simulation: all four groups clocked at the 5 ns capture

@@ -255,6 +255,18 @@ setting. A record covers each run that decided something.
      - 73,220
      - 64.7%
      - as pnr-11
+   * - pnr-16
+     - 2026-12-23
+     - 61,623
+     - final views
+     - as pnr-11
+     - 0
+     - as pnr-11
+     - as pnr-11
+     - 0
+     - 73,220
+     - 64.7%
+     - as pnr-11
    * - pnr-15 (1 GHz)
      - 2026-12-23
      - 61,633
@@ -312,6 +324,9 @@ What each run changed:
 - pnr-15: the 1 GHz grade, ``make signoff GRADE=1g`` in a fresh clone at commit 55f3a29, from the grade's
   own synthesis to the final views in ``build/1g`` with 8 threads, after trials t1 to t6
   (`pnr-15-one-gigahertz`_). Sign-off run signoff-06 judged it (`signoff-06`_).
+- pnr-16: the 850 MHz grade, ``make signoff`` in a fresh clone at commit 41188af with 8 threads. Its final DEF
+  and GDS have the same SHA-256 digests as pnr-11's. Sign-off run signoff-07 judged it under the limits that
+  now hold the hold goal (`signoff-07`_).
 
 .. _pnr-01-scan-enable-and-budgets: pnr-01-scan-enable-and-budgets.rst
 .. _pnr-02-macro-clock-load: pnr-02-macro-clock-load.rst
@@ -325,6 +340,7 @@ What each run changed:
 .. _pnr-11-macro-feed: pnr-11-macro-feed.rst
 .. _pnr-15-one-gigahertz: pnr-15-one-gigahertz.rst
 .. _signoff-06: signoff-06.rst
+.. _signoff-07: signoff-07.rst
 .. _signoff-03: signoff-03.rst
 .. _signoff-04: signoff-04.rst
 .. _signoff-05: signoff-05.rst
