@@ -37,3 +37,12 @@ Figures of the report: setup +47.2 ps in func and bist at SS (+383 ps shift, +70
 FF and +25.6 ps at SS in every mode; static drop 1.64% VDD and 1.62% VSS at 80.2 mW, both at the through-bus
 stage-1 column at the west edge; clock slew 27.6 ps at TT, latency 0.423 ns, skew 32 ps, port skew 22.5 ps;
 mutants 29 of 30 and 19 of 20; 72,927 placed cells, 65.2% utilization.
+
+``signoff run signoff/eremurus_txc_1g.toml --release --out build/signoff/release1g`` then ran in the same clone on
+the same layout and passed in 27 minutes, the record check against the rows of ``eremurus_txc_1g`` in
+``runs/signoff.csv`` included:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS eremurus_txc_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
