@@ -39,7 +39,7 @@ stage-1 column at the west edge; clock slew 27.6 ps at TT, latency 0.423 ns, ske
 mutants 29 of 30 and 19 of 20; 72,927 placed cells, 65.2% utilization.
 
 ``signoff run signoff/eremurus_txc_1g.toml --release --out build/signoff/release1g`` then ran in the same clone on
-the same layout and passed in 27 minutes, the record check against the rows of ``eremurus_txc_1g`` in
+the same layout and passed in 26 minutes, the record check against the rows of ``eremurus_txc_1g`` in
 ``runs/signoff.csv`` included:
 
 .. code-block:: text
