@@ -100,8 +100,26 @@ power-sources: $(BUMP_DEF:.def=.odb)
 
 # Continuous integration
 # Each grade's design file, bench and placed layout; the 1 GHz grade in a make of its own
+# The flow's settings are exported with ?=, so a nested make would keep this grade's values and folders. The
+# nested make starts without every variable that these make files set, and keeps those of the caller.
+MAKEFILE_SETTINGS = $(foreach name,$(.VARIABLES),$(if $(filter file,$(origin $(name))),$(name)))
 ci: lint model-test ci-grade
-	$(MAKE) GRADE=1g SIGNOFF_CI_CHECKS=lock,design,bench ci-grade
+	env $(addprefix -u ,$(filter-out MAKEFILE_SETTINGS,$(MAKEFILE_SETTINGS))) \
+	  $(MAKE) GRADE=1g SIGNOFF_CI_CHECKS=lock,design,bench ci-grade
 
-.PHONY: ci-grade
-ci-grade: signoff-ci check-floorplan equivalence signoff-early
+.PHONY: ci-grade ci-grade-folders
+ci-grade: ci-grade-folders signoff-ci check-floorplan equivalence signoff-early
+
+# Stop when the grade's layout settings or folders come from another grade
+ci-grade-folders:
+	@echo "ci-grade: GRADE=$(GRADE) CLK_PERIOD_PS=$(CLK_PERIOD_PS) PNR_RESULTS=$(PNR_RESULTS) SETUP_MARGIN=$(SETUP_MARGIN)"
+	@test "$(PNR_RESULTS)" = "$(BUILD)/pnr" || { echo "ci-grade: FAIL: $(PNR_RESULTS) is not $(BUILD)/pnr"; exit 1; }
+
+# Start the 1 GHz grade's make as the old CI did, keeping this make's settings, which the folder check must stop
+.PHONY: ci-grade-bad
+ci-grade-bad:
+	@if $(MAKE) --no-print-directory GRADE=1g ci-grade-folders; then \
+	  echo "ci-grade: FAIL: a 1 GHz make with the $(GRADE) grade's settings passed"; exit 1; \
+	else \
+	  echo "ci-grade: the 1 GHz make with the $(GRADE) grade's settings failed, as expected"; \
+	fi
