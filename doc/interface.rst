@@ -353,7 +353,8 @@ Addresses are the low 8 bits of the ring address. Core registers live in the ``c
      - core
      - RW
      - 0
-     - [0] ``HOLD_INPUT``: holds ``in_tready`` low between blocks
+     - [0] ``HOLD_INPUT``: holds ``in_tready`` low between blocks; [1] ``FORCE_RAW``: kept blocks leave raw
+       (release 1.3 and later)
    * - 0x11
      - ``STATUS``
      - core
@@ -426,6 +427,35 @@ without ``in_tlast`` on beat 127, and not a block dropped for an early ``in_tlas
 faulty block. ``RECORDS_OUT`` counts rejected records too. A rejected block whose beat 127 lacked ``in_tlast`` carries
 beats 0 to 127 only. ``HOLD_INPUT`` takes effect at the next block boundary, so a block in progress
 is received whole. Status bit ``STATUS[1]`` is set once the input is held at a block boundary.
+
+Raw payloads
+------------
+
+``FORCE_RAW`` (``CTRL[1]``) is present from release 1.3, in which it was added to the layout of release 1.2 as the
+metal-only change ``force_raw``. In releases 1.0 to 1.2 the bit reads 0 and a write to it has no effect.
+
+With ``FORCE_RAW`` = 1, every kept block leaves with its raw payload. Its header has format 0, W = R and a coded
+bit count of 0, and its palette words and raw payload are those that the block has with ``FORCE_RAW`` = 0 when the
+payload is raw. Rejected records are unchanged. ``CODED_RECORDS`` counts only records that leave with a coded
+payload, so it does not count these. The lanes still code every block, so the throughput does not change. With
+``FORCE_RAW`` = 0 the block behaves exactly as release 1.2.
+
+A lane chooses the payload format of a record once, in the cycle in which the coding of its block ends, and the
+record takes the value that ``FORCE_RAW`` has in that cycle. A write to ``CTRL`` writes both bits, so software that
+changes one bit writes the other with its current value. A write takes effect before its answer leaves the block on
+the ring. After a write that changes ``FORCE_RAW`` while blocks are in flight:
+
+* every block whose last beat is accepted after the answer of the write has left the block takes the new value;
+* every record whose header word has been transferred on the output before the write's request frame reached the
+  block keeps the value from before the write;
+* every other record takes either value, and it takes it whole: header, W, coded bit count, payload and
+  ``CODED_RECORDS`` all follow the same choice.
+
+Software that needs a defined boundary sets ``HOLD_INPUT``, waits for ``IDLE`` and then changes ``FORCE_RAW``.
+
+A core reset (``rst_n``) clears ``FORCE_RAW`` to 0 together with ``HOLD_INPUT``. A ring reset alone (``ring_rst_n``)
+leaves both bits unchanged. A write that the core reset cuts short may or may not have set the bit, as for any
+core register (see Resets).
 
 Memory BIST
 -----------
