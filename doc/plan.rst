@@ -5,8 +5,9 @@ Eremurus-TXC is the lossless text-region encoder of a remote-desktop host offloa
 as 16x16 blocks of 32-bit pixels, keeps the blocks that have at most eight colors, and codes each of them as a
 palette and a stream of 3-bit palette indices with an adaptive binary arithmetic coder. Blocks with more colors go
 back, tagged, to the chip's other encoder. The block is implemented flat in ASAP7 at 850 MHz with staggered-clock
-scan. What is visible at the ports and registers is specified in the interface document; this plan gives the
-structure behind it, the floorplan and clocking, and the derivation of the main sizes and margins.
+scan, and a second speed grade runs the same RTL at 1 GHz in the same outline. What is visible at the ports and
+registers is specified in the interface document; this plan gives the structure behind it, the floorplan and
+clocking, and the derivation of the main sizes and margins.
 
 Data flow
 ---------
@@ -322,6 +323,171 @@ enables to ``scan_en``, so that in shift every gated branch passes its group's c
 chain on the final netlist checks
 their length and order and the stagger order of the group clocks.
 
-Memory BIST runs March C- on all ten macros at 850 MHz, started and read through the ring. A start is accepted only
-when the input is held off and the buffers, lanes, slots and packer are idle, and the datapath's control state is
-cleared when the macros are returned.
+Memory BIST runs March C- on all ten macros at the core clock, started and read through the ring. A start is
+accepted only when the input is held off and the buffers, lanes, slots and packer are idle, and the datapath's
+control state is cleared when the macros are returned.
+
+Speed grade at 1 GHz
+--------------------
+
+The 1 GHz grade is the same design with the core clock at 1.000 ns. It is built from the RTL frozen at 6dfa507, in
+the outline and with the pins and pin order of the 850 MHz grade, so that it takes the same place on the chip, and
+it is signed off under limits of its own. Only ``clk`` changes, in func and bist. The ring, shift and capture
+clocks, every port budget in picoseconds, the uncertainty of 35 ps for setup and 8 ps for hold, and the 5% derate
+stay as they are. Memory BIST runs on ``clk``, so in this grade it runs at 1 GHz.
+
+Port budgets at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~
+
+What a port leaves for the block is the period less the port's budget and the setup uncertainty of its clock. The
+grade's sign-off limits give the budget as the port's largest input or output delay (0.47, 0.59, 0.62 and
+0.53 ns) and the setup uncertainty of ``clk`` as 0.035 ns. On the north edge this gives 1000 - 470 - 35 = 495 ps.
+Every stream and through-bus port has 176 ps less than at 850 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - budget
+     - left for the block at SS, 1 GHz
+   * - north
+     - ``in_t*``
+     - 470 ps input and output delay
+     - 495 ps
+   * - south
+     - ``out_t*``
+     - 590 ps input and output delay
+     - 375 ps
+   * - west
+     - ``cap_in_*``
+     - 620 ps input delay
+     - 345 ps
+   * - east
+     - ``cap_out_*``
+     - 530 ps output delay
+     - 435 ps
+
+The ring and scan ports keep the 5.97 ns and 2.97 ns of the section Port budgets, because their clocks do not
+change.
+
+The through-bus input has the least time left, and it sets the grade's worst path. In trial t6 of the record of
+layout run pnr-15 the worst setup path runs from ``cap_in_data`` into stage 1, and sign-off run signoff-06 gives it
++47.2 ps at SS in func and bist. ``out_tready`` drives the enables of the output registers' clock gates, whose
+setup of 68 ps comes out of its 375 ps. Hold repair had put the padding of that input on its shared trunk and left
++4.5 ps (trial t5). The layout of this grade therefore keeps 25 ps of setup margin in hold repair as well as in
+setup repair, so that the padding goes onto the branches of the registers that need it. ``out_tready`` then has
++75 ps (trial t6), and the RTL stays as it is.
+
+Coding step and bounds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The coding step stays one cycle at 1 GHz. Each interval depends on the last, so a step split over two cycles would
+code one decision every two cycles, and four lanes would no longer finish a block every 192 cycles. A
+register-to-register path has 1000 - 35 = 965 ps, less clock-to-Q and setup. In trial t6 every register path, the
+coder's included, has more than 47 ps of setup slack at SS (record of layout run pnr-15). The bench run
+``workload`` gives 192 cycles a block on this grade (signoff-06), which is one block every 192 ns.
+
+Two timing exceptions are bounded to one core clock period without clock latency: the paths from ``rst_n`` and
+``ring_rst_n`` to their synchronizers, and the paths between ``clk`` and ``ring_clk`` in the ring crossing. The
+constraints take that period from the grade, so both bounds are 1,176 ps at 850 MHz and 1,000 ps at 1 GHz. The
+sign-off reads its largest bound as 1.176 ns in signoff-07 and 1 ns in signoff-06. The minimum reset length stays
+8 ``ring_clk`` periods (80 ns), because ``ring_clk`` does not change and is still the slower clock of each
+synchronizer pair.
+
+Power and IR drop at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification counts an active macro at 3 mW at 850 MHz, which is 3 x 1000 / 850 = 3.53 mW at 1 GHz. The
+typical Liberty of every macro gives 1.345 pJ on each edge of a clock pin, which is 2.69 mW a clock pin at 1 GHz,
+and 0.13 mW of leakage a macro. A context table or output buffer has two clock pins and needs nothing added. A
+block buffer has one, and 3.53 - 2.69 = 0.84 mW, so 0.85 mW is added to each block buffer in place of the 0.8 mW
+of the 850 MHz grade. Like every figure that rests on the macros' typical Liberty, these are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - instances
+     - typical Liberty at 1 GHz
+     - added
+     - counted
+   * - ``fakeregfile_128x64``, ``fakeregfile_64x64``
+     - 8
+     - 5.51 mW
+     - none
+     - 5.51 mW each
+   * - ``fakeram7_128x64``
+     - 2
+     - 2.82 mW
+     - 0.85 mW
+     - 3.67 mW each
+   * - all ten
+     - 10
+     -
+     -
+     - 51.4 mW
+
+Of the 68.7 mW that the 850 MHz workload draws, logic and clock take 68.7 - 44.1 = 24.6 mW (section Power grid and
+IR drop). Their power scales with the clock, so at 1 GHz they take about 24.6 x 1.176 = 28.9 mW, and with the
+macros the workload is about 80.3 mW. The grid must then hold 3% at 1.25 times that, about 100 mW (143 mA at
+0.7 V). Sign-off run signoff-06 measured 80.2 mW on layout run pnr-15.
+
+Static drop scales with current, so on the grid of release 1.0 the functional drop of 2.07% on VDD grows to about
+2.07 x 80.3 / 68.7 = 2.42%, over the limit of 2.4%. Its worst point lies in the stage-1 column of the through-bus
+at the west edge, whose flops toggle every cycle. On that grid the M6 straps that are kept over the corridor (one
+set in three) end 16 um short of the core's west and east edges, so the column's current climbs through the thin
+M5 straps to the M6 straps outside the corridor. In this grade those M6 straps run to 2 um from the core's edges.
+A through-bus pin under a strap then reaches the lower layers within 3 um of the die edge, and the pins keep their
+M6 access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - corridor M6 straps
+     - workload power
+     - drop VDD
+     - drop VSS
+   * - trial t1 (record of pnr-15)
+     - 16 um short of the edges
+     - 80.0 mW
+     - 2.31%
+     - 2.22%
+   * - trial t4 (record of pnr-15)
+     - to 2 um from the edges
+     - 80.1 mW
+     - 1.60%
+     - 1.59%
+   * - pnr-15 (signoff-06)
+     - to 2 um from the edges
+     - 80.2 mW
+     - 1.64%
+     - 1.62%
+
+Trial t1 read less than the estimate, but left only 0.09% to the limit. On pnr-15 the worst point is still in the
+west column (VDD at x = 3.3 um, y = 90.5 um), with 0.76% to the limit.
+
+Hold margin
+~~~~~~~~~~~
+
+Both grades keep at least 6 ps of hold slack at FF in every mode, and each grade's limits hold this as a goal of
+their sign-off. The chip's flat timing reads hold inside a block up to 6 ps worse than the block alone, because the
+top's extraction and clock arrivals differ from the block's own, so a block at 0 ps could fail there. The flow
+repairs hold to 10 ps in its own timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - hold slack at FF
+     - hold repair cells
+     - run
+   * - 850 MHz
+     - +8.8 ps
+     - 2,302 cells, 173 um2, 0.25 mW
+     - signoff-07 on pnr-16
+   * - 1 GHz
+     - +9.1 ps
+     - 2,216 cells, 171 um2, 0.24 mW
+     - signoff-06 on pnr-15
