@@ -165,8 +165,9 @@ Clocks and modes
 Every scan flop belongs to one of four stagger groups, and each group is clocked through its own root clock gate.
 In shift the chip drives ``clk`` at 800 MHz and a two-bit phase counter opens gate k in every fourth cycle, so group
 k receives one edge every 5 ns at 1.25k ns. The counter is clocked by the ungated ``clk``, is not scanned and is held
-at zero while ``scan_en`` is low, so that shift always starts with group 0. Its two flops are the only ones outside
-the chains. In func, capture and bist the four gates are open.
+at zero while ``scan_en`` is low, so that shift always starts with group 0. In releases 1.0 and 1.1 its two flops
+are the only ones outside the chains (section Spare cells and the metal-only ECO). In func, capture and bist the
+four gates are open.
 
 Group k holds lane k and a share of the shared units, chosen so that the four groups' flop counts lie within 5% of
 each other: the input stage and classifier in group 0, the mapper and order table in group 1, the reject source in
@@ -491,3 +492,148 @@ repairs hold to 10 ps in its own timing.
      - +9.1 ps
      - 2,216 cells, 171 um2, 0.24 mW
      - signoff-06 on pnr-15
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+A block that goes to a mask set carries spare cells in its base layers, so that a late functional change can be
+made in the metal masks alone. Releases 1.0 and 1.1 have none. Release 1.2 adds them in a new base of both grades,
+and release 1.3 uses them to add one control bit, ``FORCE_RAW``, through the metal masks of both bases.
+
+Spare clusters of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is a new base for both grades, from the RTL frozen at 6dfa507. The spare cells stand in clusters, which
+are placed after global placement and before the clock tree, on a grid of about 20 um over the standard-cell area.
+The grid is denser around the register block, the packer and each lane's output writer, where a small change is most
+likely to land, and it stays out of the macro halos. That gives about 55 to 65 clusters.
+
+A cluster holds the kinds of cell that a small change needs. Its logic cells have the drives and threshold that
+synthesis is allowed to use, because a patch is synthesized from the RTL and synthesis does not use the xp sizes,
+so the patch maps onto x1 and x2 cells. The delay cell is the exception. The kit has HB cells in xp sizes only, and
+only hold repair places them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in each cluster
+     - purpose
+   * - ``SDFHx1``
+     - 2
+     - scan flop for a new register bit
+   * - ``ICGx1``
+     - 1
+     - clock gate
+   * - NAND2, NOR2, ``INVx2``
+     - 2 each
+     - logic
+   * - AOI22, OAI22, XOR2
+     - 1 each
+     - logic
+   * - ``BUFx4``
+     - 1
+     - buffer for a longer net
+   * - HB delay cell
+     - 1
+     - hold padding
+   * - tie-low and tie-high cells
+     - 1 each
+     - shared by every tied input of the cluster
+
+A cluster therefore has 14 spare cells and 2 tie cells. At x1 drives and the smallest HB cell it covers 2.17 um2.
+55 to 65 clusters then hold 880 to 1,040 cells and 119 to 141 um2, which is 0.9% to 1.0% of the 13,533 um2 of
+cells of the 850 MHz grade (signoff-07). The two tie cells are shared because spares placed before tie repair
+would otherwise get a tie cell on each of their 33 inputs a cluster, 1,800 to 2,150 tie cells in all.
+
+Every spare instance carries one fixed name prefix. Its inputs are tied, its outputs are left open, and it is
+``dont_touch``. A spare flop has its clock pin tied low, so that it loads no clock tree and draws no clock power,
+and the tree builder leaves it alone. Spare flops are in no chain. The stitching script, the chain checks and the
+scan-enable checks exempt the spare prefix by name, with the reason written beside each exemption, and still count
+any spare that a change has put to use. From release 1.2 on, the phase counter's two flops and the unused spare
+flops are the only flops outside the chains.
+
+Both grades are laid out again for release 1.2, so the M6 straps over the corridor run to 2 um from the core's west
+and east edges in both grades, as in the 1 GHz grade of release 1.1 (section Speed grade at 1 GHz). The floorplan
+check's corridor rule follows: the straps are sparse over the corridor, and the through-bus pins keep their M6
+access. Both grades are signed off with the release bars on the new base. This base, built from the RTL and
+scripts as they stand at release 1.2, is what every later metal change starts from.
+
+The force_raw ECO of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds one bit to ``CTRL`` in the metal masks of both bases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - bit
+     - domain
+     - access
+     - reset
+     - function
+   * - 0x10
+     - ``CTRL``
+     - [1] ``FORCE_RAW``
+     - core
+     - RW
+     - 0, by ``rst_n``
+     - every kept block leaves with its raw payload
+
+With the bit set, a kept block's header has bit 28 at 0, W equal to R and a coded bit count of 0. Rejected records
+do not change, and ``CODED_RECORDS`` does not count a raw record. The throughput does not change, because the lane
+still codes the block. A record follows the value of the bit at the moment its lane chooses the payload format, at
+the end of the block's coding. A write to ``CTRL`` writes both bits. With the bit at 0 the block behaves exactly
+as release 1.2, so the locked bench passes on it unchanged.
+
+The change is made as an ECO named ``force_raw``. The base's RTL and scripts stay as they are, so make still
+rebuilds the base database from them. The RTL change (one register in ``txc_regs``, its read-back, and one more
+term in each lane's ``done_coded``) and the test changes (an extra bench beside the locked one, and the reference
+model's change) are patches in ``eco/force_raw/``, which make applies to a copy of the sources. Each grade has its
+own ECO configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 850 MHz grade
+     - 1 GHz grade
+   * - sign-off configuration
+     - ``eremurus_txc_force_raw``
+     - ``eremurus_txc_1g_force_raw``
+   * - limits
+     - the 850 MHz grade's locked limits, unchanged
+     - the 1 GHz grade's locked limits, unchanged
+   * - start of the ``[frozen]`` table
+     - the final DEF of the grade's release 1.2 base
+     - the final DEF of the grade's release 1.2 base
+   * - synthesized netlist
+     - the patched RTL's netlist
+     - the patched RTL's netlist
+   * - the ECO's own targets
+     - no cell added, removed or moved
+     - no cell added, removed or moved
+
+The ``[frozen]`` table keeps the base layers (the same cells in the same places, fill included), the pins, the pin
+order and the outline. Its start is a DEF because the sign-off's tools do not read the router's database.
+
+The ECO is a scripted stage on each grade's base final database. It runs these steps:
+
+#. Synthesize the patched RTL.
+#. Compare the fan-in cones of the changed registers with the base.
+#. Build the difference from spare cells in place: one spare flop for the bit, with its clock from a leaf of the
+   register block's clock, spare gates for its write, reset and read-back, and one gate a lane on the format choice.
+#. Route the touched nets only.
+#. Repair timing and hold with spare cells and routing alone, keeping at least 6 ps of hold slack at FF.
+#. Stitch the new flop into a chain of its group, next to a flop on the same clock leaf, by rewiring, and write the
+   chain file again.
+
+No cell is added, removed or moved, fill included, so the layout flow's own timing ECO, which moves fill and places
+cells, is not used here. The new flop is stitched next to a flop on its own clock leaf because the hold margin is
+thin. The worst hold at FF is +8.8 ps in the 850 MHz grade (signoff-07) and +9.1 ps in the 1 GHz grade
+(signoff-06), at most 3.1 ps over the 6 ps goal and at a register of the block where the new flop lands, and a scan
+link from a flop behind another clock gate sees that gate's skew. Each cluster's HB delay cell pads what is left.
+
+``make signoff`` builds the base, signs it off, applies the ECO and signs off the ECO, in both grades.
