@@ -1,10 +1,16 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, and a second set of cases was worked
-through the plan later. Each row gives the failing case, its severity, the fix that the plan and the
-specification now carry, and the test or run that covers it. The status column gives the result of that test or run on
-release 1.0, from sign-off run signoff-03 on layout run pnr-12 and the own checks of the same run.
+The plan and each later change of the architecture are reviewed before design work, by working concrete cases
+through them. Each row gives the failing case, its severity, the fix that the plan and the specification now carry,
+the test or run that covers it, and the status of that test or run.
+
+Release 1.0
+-----------
+
+The plan was reviewed against the requirements alone, and a second set of cases (S1 to S6) was worked through the
+plan later. The status column gives the result on release 1.0, from sign-off run signoff-03 on layout run pnr-12
+and the own checks of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +127,71 @@ release 1.0, from sign-off run signoff-03 on layout run pnr-12 and the own check
      - Both resets must last 8 ``ring_clk`` periods with both clocks running.
      - bench runs ``reset_core``, ``reset_ring`` and ``reset_both`` at that length
      - passes on the RTL and both netlists (signoff-03)
+
+Speed grade at 1 GHz
+--------------------
+
+The 1 GHz grade was reviewed against the requirements, the plan, the limits of both grades and the release
+records. The status column gives the result on release 1.1: layout run pnr-15 with its trials and sign-off run
+signoff-06 for the 1 GHz grade, and sign-off run signoff-07 on layout run pnr-16 for the 850 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - With ``out_tready`` registered, a ready that falls at edge k while word W0 is valid still moves the packer
+       to W1 at edge k, so W0 is lost. Idling a cycle after every word is safe but takes a rejected record from
+       129 to 258 cycles.
+     - serious
+     - ``out_tready`` stays unregistered. The output could take it off the clock-gate enables (a multiplexer at D
+       of the output flops, or a two-entry output buffer), but it was not needed: hold repair keeps 25 ps of setup
+       margin in this grade, so the hold padding sits on the branches that need it and not on the trunk ahead of
+       the enables. The RTL is unchanged.
+     - the bench runs with back-pressure on ``out_tready`` (``mix``, ``framing``, ``same_xy``, the reset runs and
+       ``bist``), and the grade's setup on the ``out_tready`` paths
+     - passes: the bench on the RTL and both netlists (signoff-06); ``out_tready`` +75 ps in trial t6, where
+       trial t5 without the margin in hold repair left +4.5 ps (record of pnr-15)
+   * - G2
+     - The setup miss on ``out_tready`` comes from a hold buffer and the clock gates' early clock, and the drop
+       over the west column from hold cells and leaf buffers. A placed layout has neither, so it reads the path at
+       least 75 ps better than it is.
+     - serious
+     - Both are judged after the clock tree and hold repair, from global route on.
+     - the layout runs of the 1 GHz grade
+     - done: trials t1 to t6 and pnr-15, each a whole layout to the final views judged by the sign-off's slack and
+       electrical checks, and by its power and IR checks in t1, t3, t4 and t6
+   * - G3
+     - A target left open after three attempts makes the grade's sign-off OPEN, and the release bars allow
+       nothing open, yet both grades were to pass them.
+     - serious
+     - The 850 MHz grade is released either way. The 1 GHz grade is either signed off, or released as not
+       signed off with only targets that three attempts missed left open, and the README says so.
+     - the release records of both grades
+     - 1 GHz grade signed off with the release bars passed (signoff-06); 850 MHz grade passes under the new
+       limits (signoff-07)
+   * - G4
+     - Both limits held hold at slack of 0 or more with 8 ps uncertainty, so a layout at +1 ps passed, while the
+       chip's flat timing reads hold inside the block up to 6 ps worse.
+     - serious
+     - The limits of both grades hold a goal of at least 6 ps of hold slack. Release 1.0 (+8.8 ps) still passes.
+     - the goals check of each grade's sign-off
+     - passes: +9.1 ps at FF (signoff-06), +8.8 ps at FF (signoff-07)
+   * - G5
+     - The locked bench takes only its twelve named runs, the sign-off's maximum, so a mutant that survived in
+       changed RTL, or a finding on new logic, could get no test.
+     - serious
+     - New tests go into an extra bench of the same top, which counts for the mutant and coverage checks though
+       not at a release, and the README names what only it covers. The block buffers' addition is 0.85 mW at
+       1 GHz (a floor of 3.53 mW), and the one-period bounds of the resets and the ring crossing follow the
+       grade's period.
+     - the mutant check of the 1 GHz grade's RTL, and the bounds and macro power of its sign-off
+     - passes: 29 of 30 and 19 of 20 mutants and a largest bound of 1 ns (signoff-06), whose power check counts
+       the block buffers with the grade's 0.85 mW. The grade's RTL is that of release 1.0, so no extra bench was
+       needed.
