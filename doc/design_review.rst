@@ -195,3 +195,75 @@ signoff-06 for the 1 GHz grade, and sign-off run signoff-07 on layout run pnr-16
      - passes: 29 of 30 and 19 of 20 mutants and a largest bound of 1 ns (signoff-06), whose power check counts
        the block buffers with the grade's 0.85 mW. The grade's RTL is that of release 1.0, so no extra bench was
        needed.
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+The plan's section on spare cells and the metal-only ECO was reviewed against the requirements, the whole plan,
+the released project and the sign-off command's notes on ECOs. Its ids are E1 to E6, because S1 to S6 name cases
+of release 1.0. The runs that cover these rows are still to come with releases 1.2 and 1.3, so the status column
+names the run that will give each result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - With the new bit in the working RTL, a clone without the base commit in its history cannot rebuild the
+       base, the equivalence check in CI compares the base's placed netlist with the changed RTL, and the base
+       can no longer be signed off from the tip.
+     - serious
+     - The base's RTL and scripts stay as they are. The RTL and test changes are patches in ``eco/force_raw/``
+       that make applies to a copy, and each grade has its own ECO configuration with its locked limits, a
+       ``[frozen]`` table and the ECO's own targets.
+     - ``make signoff`` from a clean checkout of release 1.3, which signs off the base and the ECO of both
+       grades, and CI on the base
+     - to come: release 1.3
+   * - E2
+     - About 110 spare ``SDFHx1`` lie below no stagger gate, so the stitching script stops on them, its
+       scan-enable check counts their tied enable pins as missing, and the floorplan check counts them as
+       unchained flops and fails CI.
+     - serious
+     - Every spare carries one name prefix, which the stitching script, the chain check and the scan-enable check
+       exempt with a written reason, while a spare put to use is counted. The plan no longer says that the phase
+       counter holds the only flops outside the chains.
+     - the floorplan check and the scan shift simulation on the release 1.2 base and on the ECO
+     - to come: release 1.2 base and release 1.3
+   * - E3
+     - The floorplan check requires the corridor's M6 straps to end at least a stage-column width (12 um) from
+       the core's edges, while the 1 GHz grade already sets 2 um and the plan extends 2 um to the 850 MHz grade.
+     - serious
+     - The rule and the check change together: straps sparse over the corridor, and the through-bus pins keeping
+       their M6 access. A run record gives the check on both grades, and the check is seen to fail a bad input
+       through make.
+     - the floorplan check of both grades in CI
+     - to come: release 1.2 base
+   * - E4
+     - The worst hold at FF is +8.8 and +9.1 ps against the 6 ps goal, at a register of the block where the new
+       flop lands, and a scan link from a flop behind another clock gate can start below the goal. A cluster had
+       only a buffer and two inverters for padding.
+     - minor
+     - Each cluster holds an HB delay cell, and the new flop is stitched next to a flop on its own clock leaf.
+     - the hold figures of the ECO's sign-off in both grades
+     - to come: release 1.3
+   * - E5
+     - The xp sizes are barred in synthesis, so a patch would not map onto xp spares. Spares placed before tie
+       repair would get a tie cell on every input, and the cell and area counts were wrong.
+     - minor
+     - The spares have drives that synthesis uses, and each cluster shares one tie-low and one tie-high cell. The
+       plan gives 55 to 65 clusters of 16 cells, 880 to 1,040 cells and 0.9% to 1.0% of the cell area.
+     - the cell counts of the release 1.2 base's sign-off
+     - to come: release 1.2 base
+   * - E6
+     - The ``[frozen]`` start was named as the router's database, which the sign-off's tools do not read, so the
+       frozen check cannot run and fails.
+     - minor
+     - The start is the grade's base final DEF.
+     - the frozen check of each ECO configuration
+     - to come: release 1.3
