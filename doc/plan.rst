@@ -372,12 +372,12 @@ Every stream and through-bus port has 176 ps less than at 850 MHz.
 The ring and scan ports keep the 5.97 ns and 2.97 ns of the section Port budgets, because their clocks do not
 change.
 
-The through-bus input has the least time left, and it sets the grade's worst path. In trial t6 of the record of
-layout run pnr-15 the worst setup path runs from ``cap_in_data`` into stage 1, and sign-off run signoff-06 gives it
-+47.2 ps at SS in func and bist. ``out_tready`` drives the enables of the output registers' clock gates, whose
-setup of 68 ps comes out of its 375 ps. Hold repair had put the padding of that input on its shared trunk and left
-+4.5 ps (trial t5). The layout of this grade therefore keeps 25 ps of setup margin in hold repair as well as in
-setup repair, so that the padding goes onto the branches of the registers that need it. ``out_tready`` then has
+The through-bus input has the least time left, and it sets the grade's worst path. In trial t6 of the record of layout
+run pnr-15 the worst setup path runs from ``cap_in_data`` into stage 1, and sign-off run signoff-06 gives the grade's
+worst setup slack as +47.2 ps at SS in func and bist. ``out_tready`` drives the enables of the output registers' clock
+gates, whose setup of 68 ps comes out of its 375 ps. Hold repair had put the padding of that input on its shared trunk
+and left +4.5 ps (trial t5). The layout of this grade therefore keeps 25 ps of setup margin in hold repair as well as
+in setup repair, so that the padding goes onto the branches of the registers that need it. ``out_tready`` then has
 +75 ps (trial t6), and the RTL stays as it is.
 
 Coding step and bounds
@@ -633,7 +633,7 @@ The ECO is a scripted stage on each grade's base final database. It runs these s
 No cell is added, removed or moved, fill included, so the layout flow's own timing ECO, which moves fill and places
 cells, is not used here. The new flop is stitched next to a flop on its own clock leaf because the hold margin is
 thin. The worst hold at FF is +8.8 ps in the 850 MHz grade (signoff-07) and +9.1 ps in the 1 GHz grade
-(signoff-06), at most 3.1 ps over the 6 ps goal and at a register of the block where the new flop lands, and a scan
-link from a flop behind another clock gate sees that gate's skew. Each cluster's HB delay cell pads what is left.
+(signoff-06), at most 3.1 ps over the 6 ps goal, and a scan link from a flop behind another clock gate sees that
+gate's skew. Each cluster's HB delay cell pads what is left.
 
 ``make signoff`` builds the base, signs it off, applies the ECO and signs off the ECO, in both grades.
