@@ -1,0 +1,7 @@
+00000028
+00000028
+00000000
+00000000
+00000028
+00000028
+00000000
