@@ -28,52 +28,59 @@ def main():
 
     design = json.loads(Path(arguments.design).read_text())
     config = tomllib.loads(Path(arguments.config).read_text())
-    bench = design["bench"]
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
 
-    # Collect the sources: RTL, macro models, kit cell models and the bench
+    # The design's bench, then each extra bench of the sign-off configuration
+    benches = [design["bench"], *config.get("extra_bench", [])]
     kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
     models = [model for macro in config.get("macro", []) for model in macro.get("model", [])]
-    words = [*design["files"], *models, *bench["files"]]
-    for model in KIT_MODELS:
-        words += ["-v", str(kit / model)]
-    for folder in [*(design.get("inc") or []), *(bench.get("inc") or [])]:
-        words += ["-I", folder]
-    for define in [*(design.get("defines") or []), *(bench.get("defines") or [])]:
-        words += ["-D", define]
-    if bench.get("timescale"):
-        words += ["--timescale", bench["timescale"]]
-    files = work / "sources.f"
-    files.write_text("\n".join(words) + "\n")
-
-    # Run each plusarg set with the first clock's period last, as sign-off does
     period = design["clocks"][0]["period_ns"]
-    runs = bench.get("plusargs") or [""]
+    total = 0
     failed = []
-    for number, plusargs in enumerate(runs, 1):
-        name = run_name(plusargs)
-        log = work / f"{name}.log"
-        command = ["poppy", "sim", "-f", str(files), "--top", bench["top"], "--seed", arguments.seed,
-                   "--cache", str(work / "cache"), *plusargs.split(), f"+period_ns={period}"]
-        print(f"sim: run {number} of {len(runs)}: {name}", flush=True)
-        try:
-            result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                    timeout=arguments.timeout)
-            output, status = result.stdout, result.returncode
-        except subprocess.TimeoutExpired as expired:
-            output, status = (expired.stdout or b"").decode(errors="replace") + "\nsim: timed out\n", -1
-        log.write_text(output)
-        lines = [line for line in output.splitlines() if line.strip()]
-        for line in lines:
-            if line.startswith("FIGURE"):
-                print(f"sim:   {line}")
-        passed = status == 0 and lines and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in output
-        print(f"sim:   {'PASS' if passed else 'FAIL'} ({log})", flush=True)
-        if not passed:
-            failed.append(name)
+    for number, bench in enumerate(benches):
+        folder = work if number == 0 else work / bench["top"]
+        folder.mkdir(parents=True, exist_ok=True)
 
-    print(f"{len(runs) - len(failed)} passed, {len(failed)} failed")
+        # Collect the sources: RTL, macro models, kit cell models and the bench
+        words = [*design["files"], *models, *bench["files"]]
+        for model in KIT_MODELS:
+            words += ["-v", str(kit / model)]
+        for include in [*(design.get("inc") or []), *(bench.get("inc") or [])]:
+            words += ["-I", include]
+        for define in [*(design.get("defines") or []), *(bench.get("defines") or [])]:
+            words += ["-D", define]
+        if bench.get("timescale"):
+            words += ["--timescale", bench["timescale"]]
+        files = folder / "sources.f"
+        files.write_text("\n".join(words) + "\n")
+
+        # Run each plusarg set with the first clock's period last, as sign-off does
+        runs = bench.get("plusargs") or [""]
+        for plusargs in runs:
+            name = run_name(plusargs)
+            log = folder / f"{name}.log"
+            command = ["poppy", "sim", "-f", str(files), "--top", bench["top"], "--seed", arguments.seed,
+                       "--cache", str(folder / "cache"), *plusargs.split(), f"+period_ns={period}"]
+            total += 1
+            print(f"sim: {bench['top']} run {total}: {name}", flush=True)
+            try:
+                result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                        timeout=arguments.timeout)
+                output, status = result.stdout, result.returncode
+            except subprocess.TimeoutExpired as expired:
+                output, status = (expired.stdout or b"").decode(errors="replace") + "\nsim: timed out\n", -1
+            log.write_text(output)
+            lines = [line for line in output.splitlines() if line.strip()]
+            for line in lines:
+                if line.startswith("FIGURE"):
+                    print(f"sim:   {line}")
+            passed = status == 0 and lines and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in output
+            print(f"sim:   {'PASS' if passed else 'FAIL'} ({log})", flush=True)
+            if not passed:
+                failed.append(f"{bench['top']}:{name}")
+
+    print(f"{total - len(failed)} passed, {len(failed)} failed" + (f": {', '.join(failed)}" if failed else ""))
     return 1 if failed else 0
 
 

@@ -45,7 +45,8 @@ eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 
 # ---------------------------------------------------------------------------
 # Simulation
-# Poppy runs the testbench once for each run that design.json lists, as the sign-off bench check does.
+# Poppy runs the testbench once for each run that design.json lists, as the sign-off bench check does, and then
+# each extra bench of the sign-off configuration.
 .PHONY: sim
 sim:
 	$(PYTHON) tools/sim.py --design $(DESIGN_JSON) --config $(SIGNOFF_CONFIG) --work $(BUILD)/sim
