@@ -801,7 +801,7 @@ module tb_force_raw;
     wait_records_out(8, "before the first write");
     write_ctrl(FORCE_RAW);
     expect_ctrl(FORCE_RAW, 32'h3, "CTRL after the write in traffic");
-    wait_records_out(22, "before the second write");
+    wait_records_out(26, "before the second write");
     write_ctrl(32'h0);
     expect_ctrl(32'h0, 32'h3, "CTRL after the second write in traffic");
     wait_records(100000, "raw_text with FORCE_RAW written in traffic");
