@@ -9,6 +9,9 @@ HANDOFF_SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
 HANDOFF_IR ?= build/signoff/$(SIGNOFF_NAME)/ir
 HANDOFF_SHIFT_IR ?= $(BUILD)/shift_ir/final
 
+# Chain file of the final layout, which an ECO that rewires a chain writes anew
+HANDOFF_CHAINS ?= $(PNR_CHAINS)
+
 # Runs whose figures the IR maps carry, such as HANDOFF_RUN=pnr-12 HANDOFF_SIGNOFF_RUN=signoff-03
 # Without names, the maps name the commit that the layout was built from.
 BUILD_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD 2>/dev/null || echo -modified)
@@ -68,9 +71,9 @@ handoff-liberty: $(HANDOFF_LIBS)
 	    --fast $(HANDOFF)/eremurus_txc_fast.lib --layout $(FINAL_DEF) | tee $(HANDOFF)/liberty.txt
 
 # Write the chains and stagger groups with each group's clock gate, and the pin order of each edge
-$(HANDOFF)/scan_chains.txt: $(PNR_CHAINS) $(FINAL_DEF) scripts/handoff_views.py
+$(HANDOFF)/scan_chains.txt: $(HANDOFF_CHAINS) $(FINAL_DEF) scripts/handoff_views.py
 	@mkdir -p $(HANDOFF)
-	$(PYTHON) scripts/handoff_views.py chains --chains $(PNR_CHAINS) --netlist $(PNR_LAYOUT)/eremurus_txc.v --out $@
+	$(PYTHON) scripts/handoff_views.py chains --chains $(HANDOFF_CHAINS) --netlist $(PNR_LAYOUT)/eremurus_txc.v --out $@
 
 $(HANDOFF_PINS) &: $(FINAL_DEF) scripts/handoff_views.py
 	$(PYTHON) scripts/handoff_views.py pins --layout $(FINAL_DEF) --out $(HANDOFF)
@@ -88,7 +91,7 @@ mode_power_activity = rm -rf $(1) && $(PYTHON) scripts/mode_power.py --netlist $
     --simulator "$(call power_simulator,$(1)/cache)"
 mode_power_case = mkdir -p $(2) && MODE_POWER_CASE=$(1) MODE_POWER_DB=$(PNR_LAYOUT)/eremurus_txc.odb \
     MODE_POWER_SPEF=$(PNR_LAYOUT)/eremurus_txc.spef MODE_POWER_VCD=$(4) MODE_POWER_SCOPE=$(3) \
-    MODE_POWER_CHAINS=$(PNR_CHAINS) MODE_POWER_WORK=$(2) \
+    MODE_POWER_CHAINS=$(HANDOFF_CHAINS) MODE_POWER_WORK=$(2) \
     $(call pnr_script,scripts/mode_power.tcl,$(2)/$(1).log) | grep --line-buffered '^mode-power:'
 MODE_POWER_VCD := $(MODE_POWER_WORK)/final/bist.vcd
 # The block buffers' addition to their Liberty power, from the grade's limits
@@ -99,7 +102,7 @@ export MODE_POWER_BLOCK_BUFFER_MW
 $(MODE_POWER_VCD): $(FINAL_DEF) scripts/mode_power.py
 	$(call mode_power_activity,$(MODE_POWER_WORK)/final)
 
-handoff-power: $(MODE_POWER_VCD) $(PNR_CHAINS)
+handoff-power: $(MODE_POWER_VCD) $(HANDOFF_CHAINS)
 	$(call mode_power_case,bist,$(MODE_POWER_WORK)/final,tb_eremurus_txc/dut,$(MODE_POWER_VCD))
 	$(call mode_power_case,capture,$(MODE_POWER_WORK)/final,tb_eremurus_txc/dut,$(MODE_POWER_VCD))
 	@mkdir -p $(HANDOFF)
