@@ -1,0 +1,71 @@
+# Eremurus-TXC sign-off, ECO force_raw of the 1 GHz speed grade
+
+# The grade's limits and bump feed points hold unchanged for the metal-only change
+include = ["signoff/eremurus_txc_1g.limits.toml", "signoff/eremurus_txc_1g.sources.toml",
+           "signoff/eremurus_txc.common.toml"]
+
+# make writes the design file from the grade's, with the RTL of the patched copy (make synth ECO=force_raw GRADE=1g)
+design = "build/1g/eco/force_raw/design.json"
+
+[files]
+synth = "build/1g/eco/force_raw/synth/eremurus_txc.v"
+def = "build/1g/eco/force_raw/layout/eremurus_txc.def"
+gds = "build/1g/eco/force_raw/layout/eremurus_txc.gds"
+
+# Modes, the main one first, each on the 1 GHz core clock (constraints/grade.sdc)
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+vars = { CLK_PERIOD_PS = "1000" }
+
+# Memories, with the project's own models
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sram/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sram/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sram/fakeregfile_64x64.sv"]
+
+# Bench of FORCE_RAW, beside the locked bench
+[[extra_bench]]
+top = "tb_force_raw"
+files = ["eco/force_raw/tb_force_raw.sv"]
+
+# Metal-only change of the base layout
+[frozen]
+start = "build/1g/layout/eremurus_txc.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "the change is made in the metal masks alone, from spare cells that the base layout already holds, so every cell of the base stays in its place, fill included, and the pins, their order and the outline stay as integrated"
+
+# No cell added, removed or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
