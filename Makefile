@@ -23,20 +23,54 @@ GRADE_FLOW := flow/grade_1g.mk
 else
 $(error GRADE=$(GRADE) is not a speed grade: use 850 or 1g)
 endif
-SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
-SIGNOFF_LIMITS := signoff/$(SIGNOFF_NAME).limits.toml
-CLK_PERIOD_PS := $(shell $(PYTHON) -c 'import json; print(round(1000 * json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"]))')
+GRADE_DESIGN_JSON := $(DESIGN_JSON)
+GRADE_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+SIGNOFF_LIMITS := signoff/$(GRADE_NAME).limits.toml
+SIGNOFF_SOURCES := signoff/$(GRADE_NAME).sources.toml
+CLK_PERIOD_PS := $(shell $(PYTHON) -c 'import json; print(round(1000 * json.load(open("$(GRADE_DESIGN_JSON)"))["clocks"][0]["period_ns"]))')
 ifeq ($(CLK_PERIOD_PS),)
-$(error $(DESIGN_JSON) gives no core clock period)
+$(error $(GRADE_DESIGN_JSON) gives no core clock period)
 endif
 export CLK_PERIOD_PS GRADE
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# Sources as the design lists them
-design_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("$(1)") or []))' 2>/dev/null)
-RTL_FILES := $(call design_list,files)
-RTL_INC := $(call design_list,inc)
+# ECOs on the grade's base layout: ECO=force_raw, or none for the base
+# An ECO's RTL change is a set of patches in eco/NAME/ that make applies to a copy of the sources, so that the base
+# still builds from its own. The ECO has its own design file, build folder and sign-off configuration, and its
+# layout is a metal-only change of the grade's base layout.
+ECO ?=
+ECOS := $(patsubst eco/%/,%,$(wildcard eco/*/))
+ifneq ($(ECO),)
+ifeq ($(filter $(ECO),$(ECOS)),)
+$(error ECO=$(ECO) is not an ECO: use one of $(ECOS))
+endif
+BASE_BUILD := $(BUILD)
+BUILD := $(BASE_BUILD)/eco/$(ECO)
+DESIGN_JSON := $(BUILD)/design.json
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME)_$(ECO).toml
+ifeq ($(wildcard $(SIGNOFF_CONFIG)),)
+$(error ECO=$(ECO) has no sign-off configuration $(SIGNOFF_CONFIG))
+endif
+ECO_SOURCES := $(BUILD)/src
+ECO_SOURCE_FOLDERS := rtl model
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_BASE_LAYOUT := $(BASE_BUILD)/layout
+ECO_BASE_NETLIST := $(BASE_BUILD)/synth/$(TOP).v
+ECO_BASE_CHAINS := $(BASE_BUILD)/pnr/chains.txt
+ECO_NETLIST := $(BUILD)/synth/$(TOP).v
+ECO_LAYOUT := $(BUILD)/layout
+ECO_CHAINS := $(ECO_LAYOUT)/chains.txt
+export ECO ECO_BASE_LAYOUT ECO_BASE_NETLIST ECO_BASE_CHAINS ECO_NETLIST ECO_LAYOUT ECO_CHAINS
+endif
+SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+
+# Sources as the grade's design lists them, in the patched copy for an ECO
+design_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN_JSON)")).get("$(1)") or []))' 2>/dev/null)
+eco_copied = $(filter $(addsuffix /%,$(ECO_SOURCE_FOLDERS)),$(1))
+eco_path = $(foreach path,$(1),$(if $(call eco_copied,$(path)),$(ECO_SOURCES)/$(path),$(path)))
+RTL_FILES := $(call eco_path,$(call design_list,files))
+RTL_INC := $(call eco_path,$(call design_list,inc))
 RTL_DEFINES := $(call design_list,defines)
 
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
@@ -45,7 +79,27 @@ SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 ifdef GRADE_FLOW
 include $(GRADE_FLOW)
 endif
+
+# An ECO never runs the layout flow on its patched RTL, whose netlist would make a new layout. The flow's stages
+# of the ECO's folder stop at a netlist that nothing makes, and the flow's own final layout lies apart from the
+# ECO's, which the ECO's stage makes from the base layout. Checks and hand-off read the ECO's layout and chains.
+ifneq ($(ECO),)
+PNR_RESULTS := $(BUILD)/pnr
+PNR_NETLIST := $(PNR_RESULTS)/no_layout_flow_for_eco
+PNR_LAYOUT := $(PNR_RESULTS)/layout
+FINAL_DEF := $(ECO_LAYOUT)/$(TOP).def
+FINAL_GDS := $(ECO_LAYOUT)/$(TOP).gds
+HANDOFF_CHAINS := $(ECO_CHAINS)
+endif
 -include flow/flow.mk
+ifneq ($(ECO),)
+PNR_LAYOUT := $(ECO_LAYOUT)
+PNR_CHAINS := $(ECO_CHAINS)
+EQUIV_NETLIST := $(ECO_LAYOUT)/$(TOP).v
+EARLY_INPUT := $(SYNTH_NETLIST)
+BUMP_DEF := $(BASE_BUILD)/pnr/3_pdn.def
+override HANDOFF_RUN := $(HANDOFF_RUN) with the metal-only ECO $(ECO)
+endif
 
 # Layouts of the flow, as the sign-off configuration names them
 FINAL_DEF ?= $(BUILD)/layout/$(TOP).def
@@ -55,7 +109,7 @@ EQUIV_NETLIST ?= $(or $(PNR_PLACED_NETLIST),$(SYNTH_NETLIST))
 include tools/tools.mk
 include scripts/checks.mk
 
-.PHONY: all synth lint model-test signoff-early signoff-ci signoff power-sources ci
+.PHONY: all synth lint model-test signoff-early signoff-ci signoff signoff-base signoff-eco power-sources ci
 
 all: synth
 
@@ -88,27 +142,56 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j 8 --out $(BUILD)/signoff/ci
 
+# A make of another grade or ECO
+# The flow's settings are exported with ?=, so a nested make would keep this make's values and folders. The
+# nested make starts without every variable that these make files set, and keeps those of the caller and the
+# command line's, which MAKEFLAGS carries.
+MAKEFILE_SETTINGS = $(foreach name,$(.VARIABLES),$(if $(filter file,$(origin $(name))),$(name)))
+fresh_make = env $(addprefix -u ,$(filter-out MAKEFILE_SETTINGS fresh_make MAKEFLAGS,$(MAKEFILE_SETTINGS))) $(MAKE)
+
 # The own checks and the hand-off views follow the sign-off command, whatever its verdict
 SIGNOFF_ARGS ?=
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) power-sources
+ifeq ($(ECO),)
+# Sign off the base, then each ECO on it
+signoff:
+	$(MAKE) signoff-base || status=$$?; $(MAKE) signoff-eco || status=$$?; exit $${status:-0}
+
+signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) power-sources
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; $(MAKE) -k own-checks handoff hold-cost && exit $${status:-0}
+
+signoff-eco:
+	for eco in $(ECOS); do $(fresh_make) GRADE=$(GRADE) ECO=$$eco signoff-eco || status=$$?; done; exit $${status:-0}
+else
+signoff: signoff-eco
+
+signoff-base:
+	@echo "signoff-base: FAIL: the base is signed off without ECO, and ECO=$(ECO) is set"; exit 1
+
+signoff-eco: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(DESIGN_JSON)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; $(MAKE) -k own-checks handoff && exit $${status:-0}
+endif
 
 # Bump feed points of the power grid, from the die and the M9 straps in the grid's layout
 BUMP_DEF ?= $(PNR_RESULTS)/3_pdn.def
 power-sources: $(BUMP_DEF:.def=.odb)
-	$(PYTHON) signoff/power_sources.py $(BUMP_DEF) signoff/$(SIGNOFF_NAME).sources.toml
+	$(PYTHON) signoff/power_sources.py $(BUMP_DEF) $(SIGNOFF_SOURCES)
 
 # Continuous integration
-# Each grade's design file, bench and placed layout; the 1 GHz grade in a make of its own
-# The flow's settings are exported with ?=, so a nested make would keep this grade's values and folders. The
-# nested make starts without every variable that these make files set, and keeps those of the caller.
-MAKEFILE_SETTINGS = $(foreach name,$(.VARIABLES),$(if $(filter file,$(origin $(name))),$(name)))
+# Each grade's design file, bench and placed layout, and each ECO's design file and benches; the 1 GHz grade in a
+# make of its own
 ci: lint model-test ci-grade
-	env $(addprefix -u ,$(filter-out MAKEFILE_SETTINGS,$(MAKEFILE_SETTINGS))) \
-	  $(MAKE) GRADE=1g SIGNOFF_CI_CHECKS=lock,design,bench ci-grade
+	$(fresh_make) GRADE=1g SIGNOFF_CI_CHECKS=lock,design,bench ECO_CI_CHECKS=lock,design,bench ci-grade
 
-.PHONY: ci-grade ci-grade-folders
-ci-grade: ci-grade-folders signoff-ci check-floorplan equivalence signoff-early
+.PHONY: ci-grade ci-grade-folders signoff-eco-ci
+ci-grade: ci-grade-folders signoff-ci check-floorplan equivalence signoff-early signoff-eco-ci
+
+# The bench check runs the design file's bench alone. An ECO's extra bench runs in the coverage check, which the
+# 850 MHz grade's CI adds for it.
+ECO_CI_CHECKS ?= lock,design,bench,coverage
+signoff-eco-ci:
+	for eco in $(ECOS); do \
+	  $(fresh_make) GRADE=$(GRADE) ECO=$$eco SIGNOFF_CI_CHECKS=$(ECO_CI_CHECKS) signoff-ci || exit 1; \
+	done
 
 # Stop when the grade's layout settings or folders come from another grade
 ci-grade-folders:
@@ -123,3 +206,75 @@ ci-grade-bad:
 	else \
 	  echo "ci-grade: the 1 GHz make with the $(GRADE) grade's settings failed, as expected"; \
 	fi
+
+# ECO
+# Each patch is tried before it is applied, and only a patch whose every hunk fits exactly is applied. A reject or
+# a hunk that needs fuzz stops the copy, because the patch would then change code that it was not written against.
+eco_apply = for patch in $(1); do \
+      echo "eco: trying $$patch on $(2)"; \
+      patch -p1 --dry-run --force --fuzz=0 --directory $(2) --input $$(realpath $$patch) || \
+        { echo "eco: FAIL: $$patch does not apply exactly"; exit 1; }; \
+      patch -p1 --force --fuzz=0 --no-backup-if-mismatch --directory $(2) --input $$(realpath $$patch) || exit 1; \
+    done
+
+ifneq ($(ECO),)
+.PHONY: eco-sources eco-patch-bad
+
+# Copy the sources and apply the ECO's patches
+ECO_SOURCE_FILES := $(filter-out %/__pycache__,$(wildcard $(addsuffix /*,$(ECO_SOURCE_FOLDERS))))
+ECO_COPY := $(addprefix $(ECO_SOURCES)/,$(ECO_SOURCE_FILES))
+eco-sources: $(ECO_COPY)
+
+$(ECO_COPY) &: $(ECO_SOURCE_FILES) $(ECO_PATCHES)
+	@test -n "$(ECO_PATCHES)" || { echo "eco: FAIL: eco/$(ECO) holds no patch"; exit 1; }
+	rm -rf $(ECO_SOURCES) $(ECO_SOURCES).part
+	mkdir -p $(ECO_SOURCES).part
+	cp -r $(ECO_SOURCE_FOLDERS) $(ECO_SOURCES).part/
+	$(call eco_apply,$(ECO_PATCHES),$(ECO_SOURCES).part)
+	mv $(ECO_SOURCES).part $(ECO_SOURCES)
+
+# Write the ECO's design file, the grade's with the patched sources
+$(DESIGN_JSON): $(GRADE_DESIGN_JSON) scripts/eco_design.py $(ECO_COPY)
+	$(PYTHON) scripts/eco_design.py --design $(GRADE_DESIGN_JSON) --sources $(ECO_SOURCES) \
+	    --folders $(ECO_SOURCE_FOLDERS) --out $@
+
+# Targets that read the design file or the RTL
+lint sim xcheck eqcheck signoff-early signoff-ci $(MODE_POWER_VCD): $(DESIGN_JSON)
+
+# Build the base, where it is missing, in a make of the base's own
+ECO_BASE_FILES := $(ECO_BASE_NETLIST) $(ECO_BASE_CHAINS) \
+    $(addprefix $(ECO_BASE_LAYOUT)/$(TOP),.def .gds .odb .v .spef)
+$(ECO_BASE_FILES) &:
+	$(fresh_make) GRADE=$(GRADE) ECO= pnr-final
+
+# Stop the layout flow in the ECO's folder
+$(PNR_NETLIST):
+	@echo "eco: FAIL: the layout flow builds the base only; ECO=$(ECO) changes the base layout in its metal layers"
+	@exit 1
+
+# The ECO's own stage makes its layout and chain file from the base layout and the patched netlist
+ECO_STAGE := flow/eco_$(ECO).mk
+ECO_LAYOUT_FILES := $(addprefix $(ECO_LAYOUT)/$(TOP),.def .gds .odb .v _power.v .spef .lef) $(ECO_CHAINS)
+ifneq ($(wildcard $(ECO_STAGE)),)
+include $(ECO_STAGE)
+else
+$(ECO_LAYOUT_FILES) &:
+	@echo "eco: FAIL: there is no $(ECO_STAGE) to make the layout of ECO $(ECO)"
+	@exit 1
+endif
+
+# Move the first context line of the first patch's first hunk, which a patch with fuzz takes and the copy must refuse
+ECO_BAD := $(BUILD)/patch_bad
+eco-patch-bad: $(ECO_PATCHES)
+	rm -rf $(ECO_BAD)
+	mkdir -p $(ECO_BAD)
+	cp -r $(ECO_SOURCE_FOLDERS) $(ECO_BAD)/
+	awk '/^@@/ && !hunk {hunk = 1; print; next} hunk == 1 && /^ / {print " // moved line"; hunk = 2; next} {print}' \
+	    $(firstword $(ECO_PATCHES)) > $(ECO_BAD)/fuzz.patch
+	patch -p1 --dry-run --directory $(ECO_BAD) --input $(abspath $(ECO_BAD))/fuzz.patch | grep 'with fuzz 1'
+	if ( $(call eco_apply,$(ECO_BAD)/fuzz.patch,$(ECO_BAD)) ); then \
+	  echo "eco: FAIL: the patch that needs fuzz was applied"; exit 1; \
+	else \
+	  echo "eco: the patch that needs fuzz was refused, as expected"; \
+	fi
+endif
