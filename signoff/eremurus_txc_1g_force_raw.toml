@@ -49,7 +49,11 @@ model = ["sram/fakeregfile_64x64.sv"]
 # Bench of FORCE_RAW, beside the locked bench
 [[extra_bench]]
 top = "tb_force_raw"
-files = ["eco/force_raw/tb_force_raw.sv"]
+files = ["tb/tb_txc_pkg.sv", "tb/tb_stream_source.sv", "tb/tb_ring_master.sv", "tb/tb_capture_bus.sv",
+         "eco/force_raw/tb_force_raw.sv"]
+plusargs = ["+test=force_raw", "+test=clear", "+test=in_traffic", "+test=core_reset", "+test=ring_reset",
+            "+test=hold_input", "+test=readback"]
+timescale = "1ns/1ps"
 
 # Metal-only change of the base layout
 [frozen]
