@@ -263,6 +263,9 @@ $(ECO_LAYOUT_FILES) &:
 	@exit 1
 endif
 
+# Run the checks that the ECO's stage names in ECO_STAGE_CHECKS ahead of the ECO's sign-off
+signoff-eco: $(ECO_STAGE_CHECKS)
+
 # Move the first context line of the first patch's first hunk, which a patch with fuzz takes and the copy must refuse
 ECO_BAD := $(BUILD)/patch_bad
 eco-patch-bad: $(ECO_PATCHES)
