@@ -42,7 +42,11 @@ export PDN_M6_SPACING ?= 0.096
 export PDN_M6_PITCH ?= 5.4
 export PDN_M6_OFFSET ?= 0.513
 export PDN_M6_CORRIDOR_EVERY ?= 3
-export PDN_M6_CORRIDOR_SETBACK ?= 16
+# The M6 straps over the through-bus corridor run to 2 um from the core's west and east edges, so that the stage
+# columns there draw their current through M6 and not only through M5. The pins keep their access on M6 within
+# those 2 um and the 1.08 um core margin. At the 1 GHz workload power the worst drop fell from 2.32% with 16 um to
+# 1.60% (runs/pnr-15-one-gigahertz.rst). Both grades take it, since both are laid out again for spare cells.
+export PDN_M6_CORRIDOR_SETBACK ?= 2
 export PDN_M7_WIDTH ?= 0.544
 export PDN_M7_PITCH ?= 10.8
 export PDN_M7_OFFSET ?= 2.7
@@ -88,7 +92,7 @@ PNR_CHAINS = $(PNR_RESULTS)/chains.txt
 $(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb ;
 $(PNR_PLACED_NETLIST) $(PNR_CHAINS): $(PNR_RESULTS)/4_place.odb ;
 
-.PHONY: pnr-floorplan pnr-scan-swap pnr-pdn pnr-place check-floorplan
+.PHONY: pnr-floorplan pnr-scan-swap pnr-pdn pnr-place check-floorplan check-floorplan-bad
 
 pnr-floorplan: $(PNR_RESULTS)/1_floorplan.odb
 pnr-scan-swap: $(PNR_RESULTS)/2_scan_swap.odb
@@ -109,10 +113,26 @@ $(PNR_RESULTS)/4_place.odb: $(PNR_RESULTS)/3_pdn.odb flow/place.tcl flow/scan_st
 	$(call pnr_script,flow/place.tcl,$(PNR_LOGS)/4_place.log)
 
 # Hold the placed design to the floorplan and scan targets
+check_floorplan_run = CHECK_FLOORPLAN_DEF=$(PNR_RESULTS)/1_floorplan.def CHECK_PLACED_DEF=$(1) \
+    CHECK_CHAINS=$(PNR_CHAINS) $(call pnr_script,scripts/check_floorplan.tcl,$(2))
+
 check-floorplan: $(PNR_RESULTS)/4_place.odb
-	CHECK_FLOORPLAN_DEF=$(PNR_RESULTS)/1_floorplan.def CHECK_PLACED_DEF=$(PNR_PLACED_DEF) \
-	CHECK_CHAINS=$(PNR_CHAINS) \
-	$(call pnr_script,scripts/check_floorplan.tcl,$(PNR_LOGS)/check_floorplan.log)
+	$(call check_floorplan_run,$(PNR_PLACED_DEF),$(PNR_LOGS)/check_floorplan.log)
+
+# Run every M6 strap of a copy of the placed layout to the die's west and east edges, over the through-bus pins,
+# which must fail the corridor rule and the pins' access
+CHECK_FLOORPLAN_BAD := $(BUILD)/check_floorplan
+check-floorplan-bad: $(PNR_RESULTS)/4_place.odb
+	@mkdir -p $(CHECK_FLOORPLAN_BAD)
+	die_x1=$$(awk '/^DIEAREA/ {print $$7; exit}' $(PNR_PLACED_DEF)); \
+	sed -E "s/( M6 [0-9]+ \+ SHAPE STRIPE \( )[0-9]+ ([0-9]+ \) \( )[0-9]+ /\10 \2$$die_x1 /" $(PNR_PLACED_DEF) \
+	  > $(CHECK_FLOORPLAN_BAD)/straps_to_edges.def
+	! cmp -s $(PNR_PLACED_DEF) $(CHECK_FLOORPLAN_BAD)/straps_to_edges.def
+	if $(call check_floorplan_run,$(CHECK_FLOORPLAN_BAD)/straps_to_edges.def,$(CHECK_FLOORPLAN_BAD)/straps_to_edges.log) \
+	    > /dev/null; then echo "check-floorplan: FAIL: the straps run over the pins passed"; exit 1; fi
+	grep '^FAIL corridor straps' $(CHECK_FLOORPLAN_BAD)/straps_to_edges.log
+	grep '^FAIL pin access' $(CHECK_FLOORPLAN_BAD)/straps_to_edges.log
+	@echo "check-floorplan: the straps run over the pins failed, as expected"
 
 # Clock tree
 export CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_R

@@ -347,9 +347,14 @@ foreach inst [$block getInsts] {
 check "through-bus stages" {[lindex $counts 0] == $through_bus_bits && [lindex $counts 1] == $through_bus_bits && $stray == 0} \
   "[lindex $counts 0] and [lindex $counts 1] flops, $stray outside their [format %.1f $column] um edge columns"
 
-# M6 over the corridor: sparse, and short of the west and east edges
-set corridor_straps 0
-set short_of_edge 1
+# M6 over the corridor: sparse against a band as high south of it, and short of the west and east edges by the
+# flow's setback
+set setback $::env(PDN_M6_CORRIDOR_SETBACK)
+set corridor_height [expr {$corridor_y1 - $corridor_y0}]
+set corridor_rows [dict create]
+set outside_rows [dict create]
+set corridor_straps {}
+set nearest_edge 1e9
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -358,18 +363,53 @@ foreach net_name {VDD VSS} {
       }
       set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
       if {$y > $corridor_y0 && $y < $corridor_y1} {
-        incr corridor_straps
-        if {[um [$box xMin]] - $core_x0 < $column || $core_x1 - [um [$box xMax]] < $column} {
-          set short_of_edge 0
-        }
+        dict set corridor_rows "$net_name $y" 1
+        lappend corridor_straps [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        set nearest_edge [expr {min($nearest_edge, [um [$box xMin]] - $core_x0, $core_x1 - [um [$box xMax]])}]
+      } elseif {$y > $corridor_y0 - $corridor_height && $y < $corridor_y0} {
+        dict set outside_rows "$net_name $y" 1
       }
     }
   }
 }
-set corridor_height [expr {$corridor_y1 - $corridor_y0}]
-set full_straps [expr {2 * int($corridor_height / $::env(PDN_M6_PITCH))}]
-check "corridor straps" {$corridor_straps < $full_straps && $short_of_edge} \
-  "$corridor_straps M6 straps over the corridor against $full_straps outside it, each ending short of the edge columns"
+check "corridor straps" \
+  {[dict size $corridor_rows] <= [dict size $outside_rows] / 2 && $nearest_edge >= $setback - 0.001} \
+  [format "%d rows of M6 straps over the corridor against %d in as high a band south of it, %s" \
+    [dict size $corridor_rows] [dict size $outside_rows] \
+    [format "the nearest ending %.2f um from the core edge, setback %g um" $nearest_edge $setback]]
+
+# M6 access of the through-bus pins
+# A pin on M6 is reached along its own track from the die edge. That stretch, up to the core edge, must stay
+# clear of straps by the layer's spacing, so that the router can leave the pin and drop to the lower layers.
+set spacing [um [[$tech findLayer M6] getSpacing]]
+set m6_pins 0
+set blocked {}
+foreach bterm [$block getBTerms] {
+  if {![string match cap_* [$bterm getName]] || [pin_layer $bterm] ne "M6"} {
+    continue
+  }
+  incr m6_pins
+  set box [$bterm getBBox]
+  if {[lindex [pin_side $bterm] 0] eq "west"} {
+    set x0 [expr {$die_x0 - $spacing}]
+    set x1 [expr {$core_x0 + $spacing}]
+  } else {
+    set x0 [expr {$core_x1 - $spacing}]
+    set x1 [expr {$die_x1 + $spacing}]
+  }
+  set y0 [expr {[um [$box yMin]] - $spacing}]
+  set y1 [expr {[um [$box yMax]] + $spacing}]
+  foreach strap $corridor_straps {
+    lassign $strap sx0 sy0 sx1 sy1
+    if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
+      lappend blocked [$bterm getName]
+      break
+    }
+  }
+}
+set examples [expr {[llength $blocked] ? ", such as [join [lrange $blocked 0 2] {, }]" : ""}]
+check "pin access" {$m6_pins > 0 && [llength $blocked] == 0} \
+  "[llength $blocked] of $m6_pins through-bus pins on M6 with a strap over their track between the die and core edges$examples"
 
 # Signal layers of the layout
 set high 0

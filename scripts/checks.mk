@@ -86,7 +86,8 @@ shift-ir-bad: $(PNR_RESULTS)/4_place.odb $(PNR_CHAINS)
 # Every own check on the final layout, and every bad input
 .PHONY: own-checks own-checks-bad
 own-checks: xcheck scan-sim-final targets-check-final shift-ir
-own-checks-bad: xcheck-bad scan-sim-bad scan-sim-handoff-bad targets-check-bad shift-ir-bad hold-cost-bad
+own-checks-bad: xcheck-bad scan-sim-bad scan-sim-handoff-bad targets-check-bad shift-ir-bad hold-cost-bad \
+    check-floorplan-bad
 
 # Cost of the hold repair on the final layout: hold buffers, their area and their share of the workload power,
 # from the sign-off power run's table of instances
