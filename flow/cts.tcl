@@ -218,4 +218,5 @@ report_area "timing repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+check_spares
 save_stage 5_cts

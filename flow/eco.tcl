@@ -77,5 +77,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_hold_buffers "$round after"
+check_spares
 save_stage $::env(ECO_TO)
 puts "eco round $round: [expr {[clock seconds] - $started}] s"

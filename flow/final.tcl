@@ -7,12 +7,13 @@ set_layers
 set layout $::env(PNR_LAYOUT)
 file mkdir $layout
 
-# Check placement and supplies
+# Check placement, supplies and spare cells
 global_connect
 check_placement
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+check_spares
 report_area "final"
 
 # Write the layout before extraction, which drops the router's patches

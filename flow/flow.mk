@@ -68,6 +68,8 @@ export PDN_V8_CUT_PITCH ?= 0.114
 export SCAN_CLOCK_PORT ?= clk
 export SCAN_RING_CLOCK_PORT ?= ring_clk
 export SCAN_ENABLE_PORT ?= scan_en
+# The phase counter's two flops stay out of the chains, besides the unused spare flops, which are told by
+# their prefix
 export SCAN_UNCHAINED_FLOPS ?= 2
 export STAGGER_GATE_CELLS ?= u_clock_reset.g_group*
 export RING_CLOCK_MUX_CELL ?= u_clock_reset.u_ring_mux.u_mux
@@ -83,20 +85,38 @@ export SCAN_ENABLE_FANOUT ?= 24
 export PLACE_DENSITY ?= 0.65
 export PORT_BUFFER ?= BUFx2_ASAP7_75t_R
 
+# Spare cells
+# Each cluster holds the kinds that a small change needs, in drives that synthesis may use (HB1xp67 excepted,
+# as hold repair uses it) and in the threshold that the flow uses for each kind, with one tie of each value.
+export SPARE_PREFIX ?= spare_
+export SPARE_PITCH ?= 20
+export SPARE_DENSE_CELLS ?= u_regs.* u_packer.* g_lane*.u_lane.u_out_writer.*
+export SPARE_CELLS ?= SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R ICGx1_ASAP7_75t_R \
+  NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R \
+  AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+export SPARE_TIE_LOW ?= TIELOx1_ASAP7_75t_L
+export SPARE_TIE_HIGH ?= TIEHIx1_ASAP7_75t_L
+export SPARE_TIED_HIGH ?= NOR2*
+export SPARE_CLUSTER_ROWS ?= 4
+
 PNR_SETUP = flow/setup.tcl flow/flow.mk $(GRADE_FLOW)
 PNR_PLACED_DEF = $(PNR_RESULTS)/4_place.def
 PNR_PLACED_NETLIST = $(PNR_RESULTS)/4_place.v
 PNR_CHAINS = $(PNR_RESULTS)/chains.txt
+PNR_SPARES = $(PNR_RESULTS)/spares.txt
 
-# Each stage writes its DEF, and placement its netlist and chains, beside the database
+# Each stage writes its DEF, the spare stage its list, and placement its netlist and chains, beside the database
 $(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb ;
+$(PNR_SPARES): $(PNR_RESULTS)/4_2_spares.odb ;
 $(PNR_PLACED_NETLIST) $(PNR_CHAINS): $(PNR_RESULTS)/4_place.odb ;
 
-.PHONY: pnr-floorplan pnr-scan-swap pnr-pdn pnr-place check-floorplan check-floorplan-bad
+.PHONY: pnr-floorplan pnr-scan-swap pnr-pdn pnr-global-place pnr-spares pnr-place check-floorplan check-floorplan-bad
 
 pnr-floorplan: $(PNR_RESULTS)/1_floorplan.odb
 pnr-scan-swap: $(PNR_RESULTS)/2_scan_swap.odb
 pnr-pdn: $(PNR_RESULTS)/3_pdn.odb
+pnr-global-place: $(PNR_RESULTS)/4_1_global_place.odb
+pnr-spares: $(PNR_RESULTS)/4_2_spares.odb
 pnr-place: $(PNR_RESULTS)/4_place.odb
 
 $(PNR_RESULTS)/1_floorplan.odb: $(PNR_NETLIST) flow/floorplan.tcl $(PNR_SETUP)
@@ -109,7 +129,13 @@ $(PNR_RESULTS)/2_scan_swap.odb: $(PNR_RESULTS)/1_floorplan.odb flow/scan_swap.tc
 $(PNR_RESULTS)/3_pdn.odb: $(PNR_RESULTS)/2_scan_swap.odb flow/pdn.tcl $(PNR_SETUP)
 	$(call pnr_script,flow/pdn.tcl,$(PNR_LOGS)/3_pdn.log)
 
-$(PNR_RESULTS)/4_place.odb: $(PNR_RESULTS)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(PNR_SETUP)
+$(PNR_RESULTS)/4_1_global_place.odb: $(PNR_RESULTS)/3_pdn.odb flow/global_place.tcl $(PNR_SETUP)
+	$(call pnr_script,flow/global_place.tcl,$(PNR_LOGS)/4_1_global_place.log)
+
+$(PNR_RESULTS)/4_2_spares.odb: $(PNR_RESULTS)/4_1_global_place.odb flow/spares.tcl $(PNR_SETUP)
+	$(call pnr_script,flow/spares.tcl,$(PNR_LOGS)/4_2_spares.log)
+
+$(PNR_RESULTS)/4_place.odb: $(PNR_RESULTS)/4_2_spares.odb flow/place.tcl flow/scan_stitch.tcl $(PNR_SETUP)
 	$(call pnr_script,flow/place.tcl,$(PNR_LOGS)/4_place.log)
 
 # Hold the placed design to the floorplan and scan targets
@@ -212,6 +238,12 @@ $(PNR_LAYOUT)/eremurus_txc.def: $(PNR_RESULTS)/$(PNR_FINAL_FROM).odb flow/final.
 	$(call pnr_script,flow/final.tcl,$(PNR_LOGS)/8_final.log)
 
 $(PNR_LAYOUT)/eremurus_txc.gds: $(PNR_LAYOUT)/eremurus_txc.def ;
+
+# Remove one spare and resize another in a session on the ECO's layout, which must stop the flow's spare check
+.PHONY: check-spares-bad
+check-spares-bad: $(PNR_RESULTS)/$(PNR_FINAL_FROM).odb scripts/check_spares_bad.tcl
+	$(call pnr_script,scripts/check_spares_bad.tcl,$(PNR_LOGS)/check_spares_bad.log) \
+	  | grep --line-buffered '^spares-check:'
 
 # Layout picture, drawn by OpenROAD from the final DEF
 .PHONY: pnr-picture

@@ -27,4 +27,5 @@ report_worst_slack -min
 report_tns
 report_hold_buffers "global route"
 report_area "global route"
+check_spares
 save_stage 6_1_global_route

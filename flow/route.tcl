@@ -21,4 +21,5 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_hold_buffers "route"
+check_spares
 save_stage 6_route

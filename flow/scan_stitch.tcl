@@ -139,9 +139,17 @@ dict for {group gate} $gates {
     dict lappend members $group $inst
   }
 }
+# Leave out the unused spare flops, whose clock pins are tied low: they join a chain only once a change puts
+# them to use, and are then stitched as any other flop
 set orphans {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $group_of $inst]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $group_of $inst]} {
+    continue
+  }
+  if {[unused_spare $inst]} {
+    incr spare_flops
+  } else {
     lappend orphans [plain_name $inst]
   }
 }
@@ -151,6 +159,7 @@ if {[llength $orphans] > 0} {
 dict for {group list} $members {
   puts "stagger group $group: [llength $list] scan flops"
 }
+puts "$spare_flops unused spare flops left out of the chains"
 
 # Mark the ring domain, which the ring clock reaches through the test clock mux
 set ring_domain [dict create]
@@ -299,11 +308,12 @@ foreach chain $chains {
 }
 
 # Remove the ties and buffers that held the scan outputs low and now drive nothing
+# Unused spares drive nothing by design and stay.
 set removed 1
 while {$removed > 0} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]] || [unused_spare $inst]} {
       continue
     }
     set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
@@ -370,11 +380,14 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
     }
   }
 }
+# The unused spares keep their scan and test enables tied low, since they clock nothing in any mode
 set gate_count 0
 set flop_count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match ICG* $master] && ![string match $::env(STAGGER_GATE_CELLS) [plain_name $inst]]} {
+  if {[unused_spare $inst]} {
+    continue
+  } elseif {[string match ICG* $master] && ![string match $::env(STAGGER_GATE_CELLS) [plain_name $inst]]} {
     incr gate_count
   } elseif {[string match SDFH* $master]} {
     incr flop_count
@@ -412,4 +425,4 @@ foreach chain $chains {
 puts [format "stitched %d chains, lengths %d to %d, %.0f um of links" [llength $chains] \
   [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] $link_length]
 
-save_stage 4_2_scan_stitch
+save_stage 4_3_scan_stitch

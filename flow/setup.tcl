@@ -130,3 +130,104 @@ proc repair_hold {} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) {*}$::env(PNR_HOLD_OPTIONS)
   set_dont_use $delay_cells
 }
+
+# Tell whether a cell is a spare that no change has put to use
+# A spare carries the spare prefix. It is in use once any output drives a pin or port, or, for a flop, once its
+# clock pin is no longer tied. A spare tie is in use once it feeds a cell other than the spares.
+proc unused_spare {inst} {
+  set prefix $::env(SPARE_PREFIX)
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string match $prefix* $name]} {
+    return 0
+  }
+  set tie [string match TIE* [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      set owner [string map {\\ {}} [[$other getInst] getName]]
+      if {[$other getId] != [$iterm getId] && !($tie && [string match $prefix* $owner])} {
+        return 0
+      }
+    }
+  }
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Check that every spare of the spare stage stands as it was made: same master, inputs on the cluster's ties,
+# outputs open, gates dont_touch, and fixed where placement put it
+# Repair, tie repair, buffer removal and fill must leave the spares alone, so that a metal change finds them.
+proc check_spares {} {
+  global results
+  set block [ord::get_db_block]
+  set prefix $::env(SPARE_PREFIX)
+  set stream [open $results/spares.txt]
+  set listed [dict create]
+  set area 0.0
+  set faults {}
+  while {[gets $stream line] >= 0} {
+    if {[lindex $line 0] ne "spare"} {
+      continue
+    }
+    lassign $line record name master cluster
+    dict set listed $name 1
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name is missing"
+      continue
+    }
+    set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1e6}]
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend faults "$name is a [[$inst getMaster] getName], not a $master"
+    }
+    if {[$inst isDoNotTouch] == [regexp {^(SDF|DFF)} $master]} {
+      lappend faults "$name is [expr {[$inst isDoNotTouch] ? {} : {not }}]dont_touch"
+    }
+    if {![$inst isFixed]} {
+      lappend faults "$name is not fixed"
+    }
+    set tie_pattern [format "%s%02d_tie_*" $prefix $cluster]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set net [$iterm getNet]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT" || [string match TIE* $master]} {
+        if {$net eq "NULL" || ![string match $tie_pattern [$net getName]]} {
+          lappend faults "$name/[$mterm getName] is off its cluster's ties"
+        } else {
+          set owners [lmap other [$net getITerms] {string map {\\ {}} [[$other getInst] getName]}]
+          if {[llength [$net getBTerms]] > 0 || [llength [lsearch -all -not -glob $owners [format "%s%02d_*" $prefix $cluster]]]} {
+            lappend faults "[$net getName] reaches beyond its cluster"
+          }
+        }
+      } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        lappend faults "$name/[$mterm getName] drives [$net getName]"
+      }
+    }
+  }
+  close $stream
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match $prefix* $name] && ![dict exists $listed $name]} {
+      lappend faults "$name carries the spare prefix but the spare stage did not make it"
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] faults in the spare cells, such as [join [lrange $faults 0 4] {; }]"
+  }
+  puts [format "spares: %d spare cells, %.1f um2, stand as the spare stage made them" [dict size $listed] $area]
+}

@@ -534,16 +534,63 @@ foreach chain $chains {
     lappend faults "$scan_out comes from $source, not from the end of chain $index"
   }
 }
+# Count the flops outside the chains
+# Unused spare flops, told by their prefix, have their clock pins tied and belong in no chain. A spare that a
+# change has put to use, by its output or its clock, counts as any other flop. The phase counter's flops are the
+# only others.
+proc unused_spare {inst} {
+  set prefix $::env(SPARE_PREFIX)
+  set name [plain_name $inst]
+  if {![string match $prefix* $name]} {
+    return 0
+  }
+  set tie [string match TIE* [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      set owner [plain_name [$other getInst]]
+      if {[$other getId] != [$iterm getId] && !($tie && [string match $prefix* $owner])} {
+        return 0
+      }
+    }
+  }
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
 set unchained 0
+set unscanned 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [plain_name $inst]]} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(SDF|DFF)} $master] || [dict exists $chained [plain_name $inst]]} {
+    continue
+  }
+  if {[unused_spare $inst]} {
+    incr spare_flops
+  } elseif {[string match SDFH* $master]} {
     incr unchained
+  } else {
+    incr unscanned
   }
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-check "chains" {[llength $chains] == $chain_count && [llength $faults] == 0 && $unchained == 0} \
-  [expr {[llength $faults] ? [join [lrange $faults 0 4] {; }] : "[llength $chains] chains, 4 in each group, every scan flop in one, $unchained left out"}]
+set outside "$unchained scan flops, $unscanned other flops against $::env(SCAN_UNCHAINED_FLOPS), and $spare_flops unused spare flops"
+check "chains" {[llength $chains] == $chain_count && [llength $faults] == 0 && $unchained == 0
+                && $unscanned == $::env(SCAN_UNCHAINED_FLOPS)} \
+  [expr {[llength $faults] ? [join [lrange $faults 0 4] {; }] : "[llength $chains] chains, 4 in each group; outside them $outside"}]
 check "chain balance" {($longest - $shortest) <= $chain_balance * $longest} \
   "lengths $shortest to $longest, spread [format %.1f [expr {100.0 * ($longest - $shortest) / $longest}]]% of the longest"
 

@@ -87,7 +87,7 @@ shift-ir-bad: $(PNR_RESULTS)/4_place.odb $(PNR_CHAINS)
 .PHONY: own-checks own-checks-bad
 own-checks: xcheck scan-sim-final targets-check-final shift-ir
 own-checks-bad: xcheck-bad scan-sim-bad scan-sim-handoff-bad targets-check-bad shift-ir-bad hold-cost-bad \
-    check-floorplan-bad
+    check-floorplan-bad check-spares-bad
 
 # Cost of the hold repair on the final layout: hold buffers, their area and their share of the workload power,
 # from the sign-off power run's table of instances
