@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+import spare_cells
+
 SLVT_SHARE_MAX = 35.0
 OUTLINE_RATIO = 1.5
 OUTLINE_TOLERANCE = 0.03
@@ -52,10 +54,11 @@ def components_split(section):
 
 
 def read_groups(path):
-    """Flop count of each stagger group, from the chain definition."""
+    """Flop count of each stagger group, and the chained flops, from the chain definition."""
     if not path.is_file():
         fail(f"no chain file {path}")
     counts = [0] * GROUPS
+    chained = set()
     group = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
@@ -67,20 +70,23 @@ def read_groups(path):
                 fail(f"{path}:{number}: group {group}")
         elif group is not None and re.fullmatch(r"\S+", line.strip()):
             counts[group] += 1
+            chained.add(line.strip())
         else:
             fail(f"{path}:{number}: cannot read '{line}'")
-    return counts
+    return counts, chained
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True, type=Path)
     parser.add_argument("--chains", required=True, type=Path)
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
+    parser.add_argument("--unchained-flops", required=True, type=int, help="flops outside the chains, spares aside")
     parser.add_argument("--expect-miss", metavar="TARGET", help="pass only if this target is missed")
     arguments = parser.parse_args()
     print(f"targets: reading {arguments.layout} and {arguments.chains}", flush=True)
     die, masters, bus = read_def(arguments.layout)
-    counts = read_groups(arguments.chains)
+    counts, chained = read_groups(arguments.chains)
     rows = []
 
     # Threshold mix of the standard cells, fill, decap and taps left out
@@ -109,6 +115,17 @@ def main():
     rows.append(("stagger groups", f"flop counts within {GROUP_SPREAD_MAX:g}%",
                  f"{' / '.join(str(count) for count in counts)}, spread {spread:.1f}%",
                  spread <= GROUP_SPREAD_MAX))
+
+    # Flops outside the chains: the phase counter, and the spare flops that no change has put to use
+    try:
+        instances, loads, _, _ = spare_cells.read_def(arguments.layout)
+    except spare_cells.LayoutError as error:
+        fail(str(error))
+    spares, others = spare_cells.flops_outside_chains(instances, loads, chained, arguments.spare_prefix)
+    rows.append(("flops outside the chains", f"{arguments.unchained_flops}, and unused spares",
+                 f"{len(others)}{' (' + ', '.join(others[:3]) + ')' if others else ''}, "
+                 f"and {len(spares)} unused spares",
+                 len(others) == arguments.unchained_flops))
 
     # Print the table
     widths = [max(len(str(row[column])) for row in rows + [("target", "limit", "measured")]) for column in range(3)]

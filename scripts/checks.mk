@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-.PHONY: xcheck xcheck-bad scan-sim scan-sim-final scan-sim-bad scan-sim-handoff-bad
+.PHONY: xcheck xcheck-bad scan-sim scan-sim-final scan-sim-bad scan-sim-handoff-bad scan-sim-spare-bad
 
 # Unknown outputs after reset, in a four-state run of the RTL from power-up
 XCHECK_WORK := $(BUILD)/xcheck
@@ -21,6 +21,7 @@ xcheck-bad:
 # Each run starts from an empty folder, because the simulator's cache of a large netlist takes gigabytes.
 SCAN_SIM_WORK := $(BUILD)/scan_sim
 scan_sim_run = rm -rf $(SCAN_SIM_WORK)/$(1) && $(PYTHON) scripts/scan_sim.py --chains $(2) \
+    --spare-prefix $(SPARE_PREFIX) --unchained-flops $(SCAN_UNCHAINED_FLOPS) \
     --config $(SIGNOFF_CONFIG) --cache $(SCAN_SIM_WORK) --work $(SCAN_SIM_WORK)/$(1) \
     --simulator "$(call scan_simulator,$(SCAN_SIM_WORK)/$(1)/cache)"
 
@@ -47,20 +48,45 @@ scan-sim-handoff-bad: $(PNR_LAYOUT)/eremurus_txc.def $(HANDOFF)/scan_chains.txt
 	$(call scan_sim_run,swapped,$(SCAN_SIM_WORK)/swapped_chains.txt) --netlist $(PNR_LAYOUT)/eremurus_txc.v \
 	    --expect-failure "chain 9 (group 2): FAIL"
 
+# Put a spare flop of a copy of the placed netlist to use, its output on its cluster's tie net and in no chain,
+# which must fail the count of flops outside the chains
+SPARE_IN_USE := $(SPARE_PREFIX)00_sdfh_0
+scan-sim-spare-bad: $(PNR_PLACED_NETLIST) $(PNR_CHAINS)
+	@mkdir -p $(SCAN_SIM_WORK)
+	sed 's/^\( *SDFH[^ ]* $(SPARE_IN_USE) (\)/\1.QN($(SPARE_PREFIX)00_tie_low), /' $(PNR_PLACED_NETLIST) \
+	    > $(SCAN_SIM_WORK)/spare_in_use.v
+	! cmp -s $(PNR_PLACED_NETLIST) $(SCAN_SIM_WORK)/spare_in_use.v
+	if $(call scan_sim_run,spare_in_use,$(PNR_CHAINS)) --netlist $(SCAN_SIM_WORK)/spare_in_use.v \
+	    > $(SCAN_SIM_WORK)/spare_in_use.log 2>&1; then \
+	  cat $(SCAN_SIM_WORK)/spare_in_use.log; \
+	  echo "scan-sim: FAIL: a spare flop in use outside the chains passed"; exit 1; \
+	fi
+	grep 'FAIL' $(SCAN_SIM_WORK)/spare_in_use.log
+	@echo "scan-sim: the spare flop in use outside the chains failed, as expected"
+
 # Requirement targets that sign-off does not measure, on the placed layout and on the final one
 .PHONY: targets-check targets-check-final targets-check-bad
 
+targets_check_run = $(PYTHON) scripts/check_targets.py --spare-prefix $(SPARE_PREFIX) \
+    --unchained-flops $(SCAN_UNCHAINED_FLOPS)
+
 targets-check: $(PNR_PLACED_DEF) $(PNR_CHAINS)
-	$(PYTHON) scripts/check_targets.py --def $(PNR_PLACED_DEF) --chains $(PNR_CHAINS)
+	$(targets_check_run) --def $(PNR_PLACED_DEF) --chains $(PNR_CHAINS)
 
 targets-check-final: $(PNR_LAYOUT)/eremurus_txc.def $(PNR_CHAINS)
-	$(PYTHON) scripts/check_targets.py --def $(PNR_LAYOUT)/eremurus_txc.def --chains $(PNR_CHAINS)
+	$(targets_check_run) --def $(PNR_LAYOUT)/eremurus_txc.def --chains $(PNR_CHAINS)
 
-# Swap every RVT and LVT cell of a copy of the placed layout for its SLVT twin, which must miss the SLVT share
+# Swap every RVT and LVT cell of a copy of the placed layout for its SLVT twin, which must miss the SLVT share,
+# and put a spare flop of another copy to use outside the chains, which must miss the count outside them
 targets-check-bad: $(PNR_PLACED_DEF) $(PNR_CHAINS)
 	@mkdir -p $(BUILD)/targets
 	sed -E 's/(_ASAP7_75t_)(R|L) /\1SL /' $(PNR_PLACED_DEF) > $(BUILD)/targets/all_slvt.def
-	$(PYTHON) scripts/check_targets.py --def $(BUILD)/targets/all_slvt.def --chains $(PNR_CHAINS) --expect-miss "SLVT share"
+	$(targets_check_run) --def $(BUILD)/targets/all_slvt.def --chains $(PNR_CHAINS) --expect-miss "SLVT share"
+	sed 's/( $(SPARE_PREFIX)00_tielo_0 L )/& ( $(SPARE_IN_USE) QN )/' $(PNR_PLACED_DEF) \
+	    > $(BUILD)/targets/spare_in_use.def
+	! cmp -s $(PNR_PLACED_DEF) $(BUILD)/targets/spare_in_use.def
+	$(targets_check_run) --def $(BUILD)/targets/spare_in_use.def --chains $(PNR_CHAINS) \
+	    --expect-miss "flops outside the chains"
 
 # Static IR drop of each stagger group's shift window, on the final layout, and as an estimate on the placed one
 .PHONY: shift-ir shift-ir-placed shift-ir-bad
@@ -86,8 +112,8 @@ shift-ir-bad: $(PNR_RESULTS)/4_place.odb $(PNR_CHAINS)
 # Every own check on the final layout, and every bad input
 .PHONY: own-checks own-checks-bad
 own-checks: xcheck scan-sim-final targets-check-final shift-ir
-own-checks-bad: xcheck-bad scan-sim-bad scan-sim-handoff-bad targets-check-bad shift-ir-bad hold-cost-bad \
-    check-floorplan-bad check-spares-bad
+own-checks-bad: xcheck-bad scan-sim-bad scan-sim-handoff-bad scan-sim-spare-bad targets-check-bad shift-ir-bad \
+    hold-cost-bad check-floorplan-bad check-spares-bad
 
 # Cost of the hold repair on the final layout: hold buffers, their area and their share of the workload power,
 # from the sign-off power run's table of instances

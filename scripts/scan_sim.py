@@ -14,6 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 import handoff_views  # noqa: E402
+import spare_cells  # noqa: E402
 
 BENCH = ROOT / "tests/scan/tb_scan_shift.sv"
 CLOCK_GATE_MODEL = ROOT / "tests/models/ICGx1_ASAP7_75t_R.v"
@@ -193,6 +194,8 @@ def main():
     parser.add_argument("--config", required=True, type=Path, help="sign-off configuration, for the memory models")
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--cache", type=Path, help="folder for the cell models, shared between runs")
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
+    parser.add_argument("--unchained-flops", required=True, type=int, help="flops outside the chains, spares aside")
     parser.add_argument("--cut", metavar="CHAIN:POSITION", help="tie one flop's scan input low, to see the check fail")
     parser.add_argument("--expect-failure", metavar="TEXT", help="pass only if the bench fails with TEXT in its report")
     parser.add_argument("--simulator", required=True, help="simulator command, to which -f FILES is added")
@@ -215,10 +218,20 @@ def main():
     print(f"scan-sim: {netlist.name}: {len(masters)} instances, {sum(lengths)} chain flops in {len(chains)} chains "
           f"of {min(lengths)} to {max(lengths)}", flush=True)
 
+    # Count the flops outside the chains, where only the phase counter and the unused spares may stand
+    connections = handoff_views.read_netlist(netlist)
+    chained = {name for chain in chains for name in chain[4]}
+    spares, others = spare_cells.flops_outside_chains(*connections, chained, arguments.spare_prefix,
+                                                      spare_cells.verilog_ports(netlist))
+    print(f"scan-sim: outside the chains {len(others)} flops against {arguments.unchained_flops}, "
+          f"and {len(spares)} unused spare flops", flush=True)
+    if len(others) != arguments.unchained_flops:
+        fail(f"{len(others)} flops stand outside the chains, such as {', '.join(others[:4])}")
+
     # Hold the stagger groups of a hand-off file to their clock gates in the netlist
     if groups:
         listed = [[index, *chain[:4], chain[4]] for index, chain in enumerate(chains)]
-        faults = handoff_views.check_chains(listed, groups, handoff_views.read_netlist(netlist), arguments.chains)
+        faults = handoff_views.check_chains(listed, groups, connections, arguments.chains)
         for fault in faults[:10]:
             print(f"scan-sim: {fault}", flush=True)
         if faults:
