@@ -20,9 +20,9 @@ HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/eremurus_txc_$(mode).
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/eremurus_txc_$(corner).lib)
 HANDOFF_PINS := $(foreach edge,west east north south,$(HANDOFF)/pins_$(edge).txt)
 HANDOFF_VIEWS := $(HANDOFF)/eremurus_txc.gds $(HANDOFF)/eremurus_txc.lef $(HANDOFF_COPIES) $(HANDOFF_SDCS) \
-    $(HANDOFF_LIBS) $(HANDOFF)/scan_chains.txt $(HANDOFF_PINS)
+    $(HANDOFF_LIBS) $(HANDOFF)/scan_chains.txt $(HANDOFF)/spare_cells.txt $(HANDOFF_PINS)
 
-.PHONY: handoff handoff-liberty handoff-ir handoff-power handoff-bad
+.PHONY: handoff handoff-liberty handoff-ir handoff-power handoff-bad handoff-spares-bad
 handoff: $(HANDOFF_VIEWS) handoff-liberty handoff-ir handoff-power
 
 # Copy the GDS that sign-off judged, which the digest in its report must confirm
@@ -72,6 +72,14 @@ $(HANDOFF)/scan_chains.txt: $(PNR_CHAINS) $(FINAL_DEF) scripts/handoff_views.py
 	@mkdir -p $(HANDOFF)
 	$(PYTHON) scripts/handoff_views.py chains --chains $(PNR_CHAINS) --netlist $(PNR_LAYOUT)/eremurus_txc.v --out $@
 
+# List the spare cells with their place, cluster, and the group and clock leaf that a flop there would join
+handoff_spares = $(PYTHON) scripts/handoff_views.py spares --flow $(PNR_SPARES) --chains $(PNR_CHAINS) \
+    --prefix $(SPARE_PREFIX)
+
+$(HANDOFF)/spare_cells.txt: $(FINAL_DEF) $(PNR_SPARES) $(PNR_CHAINS) scripts/handoff_views.py scripts/spare_cells.py
+	@mkdir -p $(HANDOFF)
+	$(handoff_spares) --layout $(FINAL_DEF) --out $@
+
 $(HANDOFF_PINS) &: $(FINAL_DEF) scripts/handoff_views.py
 	$(PYTHON) scripts/handoff_views.py pins --layout $(FINAL_DEF) --out $(HANDOFF)
 
@@ -114,8 +122,17 @@ handoff_expect_failure = if $(1) > $(HANDOFF_BAD)/$(2).log 2>&1; then \
     grep 'FAIL' $(HANDOFF_BAD)/$(2).log | tail -1; echo "handoff: $(3) failed, as expected"; \
   fi
 
+# Rename one spare of a copy of the final layout out of the prefix, which must fail the count against the flow's
+handoff-spares-bad: $(FINAL_DEF) $(PNR_SPARES) $(PNR_CHAINS)
+	@mkdir -p $(HANDOFF_BAD)
+	sed 's/ $(SPARE_PREFIX)00_nand2_0 / renamed_00_nand2_0 /g' $(FINAL_DEF) > $(HANDOFF_BAD)/spare_renamed.def
+	! cmp -s $(FINAL_DEF) $(HANDOFF_BAD)/spare_renamed.def
+	@$(call handoff_expect_failure,$(handoff_spares) --layout $(HANDOFF_BAD)/spare_renamed.def \
+	    --out $(HANDOFF_BAD)/spare_cells.txt,spare_renamed,the layout with one spare fewer than the flow made)
+
 mode_power_bench_scope = $(call mode_power_case,bist,$(MODE_POWER_WORK)/bad_scope,tb_eremurus_txc,$(MODE_POWER_VCD))
-handoff-bad: $(HANDOFF_LIBS) $(HANDOFF)/eremurus_txc.lef $(HANDOFF)/eremurus_txc_func.sdc $(MODE_POWER_VCD)
+handoff-bad: $(HANDOFF_LIBS) $(HANDOFF)/eremurus_txc.lef $(HANDOFF)/eremurus_txc_func.sdc $(MODE_POWER_VCD) \
+    handoff-spares-bad
 	@mkdir -p $(HANDOFF_BAD)
 	@$(call handoff_expect_failure,$(call mode_power_activity,$(MODE_POWER_WORK)/bad_window) \
 	    --length-cycles 2600,long_window,the BIST activity window that outlasts the March pass)

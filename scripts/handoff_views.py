@@ -16,6 +16,7 @@ sys.path.insert(0, str(ROOT / "scripts"))
 sys.path.insert(0, str(ROOT / "signoff"))
 import power_sources  # noqa: E402
 import shift_ir_report  # noqa: E402
+import spare_cells  # noqa: E402
 
 DESIGN = "eremurus_txc"
 GROUPS = 4
@@ -885,6 +886,96 @@ def write_chains(arguments):
              f"{' '.join(str(chain) for chain in line['chains'])}")
 
 
+# Spare cells
+
+SPARE_BUCKET_UM = 10.0
+
+
+def read_spare_list(path):
+    """The spares that the flow's spare stage made, as name: (master, cluster)."""
+    if not path.is_file():
+        fail(f"no spare list {path}")
+    spares = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0] in ("#", "cluster"):
+            continue
+        if fields[0] != "spare" or len(fields) != 4:
+            fail(f"{path}:{number}: cannot read '{line}'")
+        spares[fields[1]] = (fields[2], int(fields[3]))
+    if not spares:
+        fail(f"{path} lists no spares")
+    return spares
+
+
+def nearest(buckets, x, y):
+    """The nearest item (x, y, payload) of a bucketed set to a point, searched ring by ring."""
+    column, row = int(x // SPARE_BUCKET_UM), int(y // SPARE_BUCKET_UM)
+    best, best_distance = None, float("inf")
+    for ring in range(1000):
+        if best is not None and (ring - 1) * SPARE_BUCKET_UM > best_distance:
+            break
+        for key in {(column + dx, row + dy) for dx in range(-ring, ring + 1) for dy in (-ring, ring)} | \
+                   {(column + dx, row + dy) for dx in (-ring, ring) for dy in range(-ring, ring + 1)}:
+            for item in buckets.get(key, []):
+                distance = abs(item[0] - x) + abs(item[1] - y)
+                if distance < best_distance:
+                    best, best_distance = item, distance
+    return best
+
+
+def write_spares(arguments):
+    try:
+        instances, loads, places, _ = spare_cells.read_def(arguments.layout)
+    except spare_cells.LayoutError as error:
+        fail(str(error))
+    flow = read_spare_list(arguments.flow)
+    chains, _ = read_chain_file(arguments.chains)
+
+    # Hold the layout's spares to the flow's
+    found = {name for name in instances if name.startswith(arguments.prefix)}
+    missing = sorted(set(flow) - found)
+    unknown = sorted(found - set(flow))
+    changed = sorted(name for name in set(flow) & found if instances[name][0] != flow[name][0])
+    unplaced = sorted(name for name in found if name not in places)
+    note(f"{arguments.layout.name} holds {len(found)} spares, the flow's spare stage made {len(flow)}")
+    if len(found) != len(flow) or missing or unknown or changed or unplaced:
+        for label, names in (("missing", missing), ("not made by the spare stage", unknown),
+                             ("of another master", changed), ("not placed", unplaced)):
+            if names:
+                print(f"handoff: {len(names)} spares {label}, such as {names[0]}", flush=True)
+        fail(f"the layout holds {len(found)} spares, the flow made {len(flow)}")
+
+    # Find the group and clock leaf of the nearest chained flop
+    buckets = {}
+    for _, group, _, _, _, flops in chains:
+        for flop in flops:
+            if flop not in places or flop not in instances:
+                fail(f"chain flop {flop} is not placed in {arguments.layout.name}")
+            x, y, _ = places[flop]
+            leaf = instances[flop][1].get("CLK", "")
+            buckets.setdefault((int(x // SPARE_BUCKET_UM), int(y // SPARE_BUCKET_UM)), []).append((x, y, group, leaf))
+    if not buckets:
+        fail(f"{arguments.chains} lists no chained flops")
+    lines = [f"# Spare cells of {DESIGN}, from the final layout",
+             f"# Every spare carries the prefix {arguments.prefix}. Unused, its inputs are tied to its cluster's "
+             "tie cells, its outputs are open,",
+             "# and a spare flop's clock pin is tied low.",
+             "# <instance> <master> <x um> <y um> <cluster> <group> <clock leaf net>, at the cell's lower-left corner",
+             "# A flop there would join the chains of the group, and hang on the clock leaf, of the nearest "
+             "chained flop."]
+    in_use = 0
+    for name in sorted(found, key=lambda name: (flow[name][1], name)):
+        master, cluster = flow[name]
+        x, y, _ = places[name]
+        _, _, group, leaf = nearest(buckets, x, y)
+        lines.append(f"{name} {master} {x:.3f} {y:.3f} {cluster} {group} {leaf}")
+        in_use += not spare_cells.unused_spare(name, instances, loads, arguments.prefix)
+    arguments.out.write_text("\n".join(lines) + "\n")
+    clusters = len({cluster for _, cluster in flow.values()})
+    note(f"wrote {arguments.out}: {len(found)} spares in {clusters} clusters, {in_use} of them in use")
+
+
 # Pin orders
 
 def read_def_pins(path):
@@ -1129,6 +1220,12 @@ def main():
     chains.add_argument("--chains", required=True, type=Path)
     chains.add_argument("--netlist", required=True, type=Path)
     chains.add_argument("--out", required=True, type=Path)
+    spares = commands.add_parser("spares", help="write the spare list and hold it to the flow's")
+    spares.add_argument("--layout", required=True, type=Path)
+    spares.add_argument("--flow", required=True, type=Path, help="spare list of the flow's spare stage")
+    spares.add_argument("--chains", required=True, type=Path)
+    spares.add_argument("--prefix", required=True)
+    spares.add_argument("--out", required=True, type=Path)
     pins = commands.add_parser("pins", help="write the pin order of each edge")
     pins.add_argument("--layout", required=True, type=Path)
     pins.add_argument("--out", required=True, type=Path)
@@ -1142,7 +1239,8 @@ def main():
     ir.add_argument("--out", required=True, type=Path)
     arguments = parser.parse_args()
     {"liberty": check_liberty, "gds": check_gds, "lef": write_lef, "check-lef": check_lef, "sdc": check_sdc,
-     "chains": write_chains, "pins": write_pins, "ir": write_ir_maps}[arguments.command](arguments)
+     "chains": write_chains, "spares": write_spares, "pins": write_pins,
+     "ir": write_ir_maps}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
