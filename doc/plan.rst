@@ -164,8 +164,8 @@ Clocks and modes
 Every scan flop belongs to one of four stagger groups, and each group is clocked through its own root clock gate.
 In shift the chip drives ``clk`` at 800 MHz and a two-bit phase counter opens gate k in every fourth cycle, so group
 k receives one edge every 5 ns at 1.25k ns. The counter is clocked by the ungated ``clk``, is not scanned and is held
-at zero while ``scan_en`` is low, so that shift always starts with group 0. Its two flops are the only ones outside
-the chains. In func, capture and bist the four gates are open.
+at zero while ``scan_en`` is low, so that shift always starts with group 0. Its two flops and the unused spare flops
+are the only ones outside the chains. In func, capture and bist the four gates are open.
 
 Group k holds lane k and a share of the shared units, chosen so that the four groups' flop counts lie within 5% of
 each other: the input stage and classifier in group 0, the mapper and order table in group 1, the reject source in
@@ -267,9 +267,10 @@ um2). That outline is frozen with the RTL, and
 the floorplan stage takes it as given rather than deriving it from each netlist.
 
 The through-bus runs in a corridor about 30 um high. Its 513 pins on each of the west and east edges use M4 and
-M6 at every second track: 30 / (2 x 0.048) = 312 slots on M4 and 30 / (2 x 0.064) = 234 on M6, 546 in all. M6
-straps end short of the west and east edges inside the corridor. No macro sits in the corridor, because every
-macro pin is on M4. Stage 1 is a column against the west edge and stage 2 a column against the east edge.
+M6 at every second track: 30 / (2 x 0.048) = 312 slots on M4 and 30 / (2 x 0.064) = 234 on M6, 546 in all. M6 straps
+over the corridor are sparse and end 2 um short of the west and east edges of the core. No macro sits in the
+corridor, because every macro pin is on M4. Stage 1 is a column against the west edge and stage 2 a column against
+the east edge.
 
 The corridor lies below a front-end band of about 24 um on the north edge, which holds the input stage, the
 classifier, the index mapper and the two block buffers (21.6 um high). The input pins sit in the middle of the
@@ -309,6 +310,16 @@ has a grid of its own: M5 straps of 0.312 um at a 2 um pitch that cross every st
 M7 straps of 0.544 um at a 4 um pitch over the macro, joined to the core's M6 and M8. M6 keeps the core's pitch, so
 that wires still cross the macro columns. The straps stay 0.9 um clear of the macro's signal pins.
 
+Over the corridor one M6 strap pair in three is kept, so that the through-bus pins find free M6 tracks, and the kept
+straps end 2 um short of the core's west and east edges in both speed grades. The stage columns against those edges
+then draw their current through M6 and not only through the thin M5 straps. At the 1 GHz workload power the worst
+drop, in the stage-1 column, fell from 2.32% with the straps ending 16 um short to 1.60% (trials of layout run
+pnr-15). A pin on M6 reaches the lower layers along its own track between the die edge and the core, 1.08 um inside
+it, and the straps leave that stretch free. The floorplan check holds the placed layout to this rule. It requires
+fewer than half as many M6 strap rows over the corridor as in a band of the same height south of it, every corridor
+strap to end at least the setback short of the core's edge, and no strap within the M6 spacing of a through-bus
+pin's track between the die and core edges.
+
 In shift, all flops of one group toggle in one 1.25 ns window. The shift-window check takes, for each group, that
 group's switching in an alternating shift pattern averaged over its window, with the other groups at clock and
 leakage only, and holds it to the same 3% per rail.
@@ -325,3 +336,87 @@ their length and order and the stagger order of the group clocks.
 Memory BIST runs March C- on all ten macros at 850 MHz, started and read through the ring. A start is accepted only
 when the input is held off and the buffers, lanes, slots and packer are idle, and the datapath's control state is
 cleared when the macros are returned.
+
+Spare cells
+-----------
+
+From release 1.2 on, both grades carry spare cells in their base layers, so that a late functional change can be
+made in the metal masks alone. A flow stage of its own places them after global placement and before the clock
+tree, so that the tree, every repair, routing and fill see them. The clusters lie on a grid over the core with a
+pitch near 20 um (10 x 6 points at 19.50 x 21.55 um). A point whose cluster would fall into a macro's halo, a pin
+channel or a through-bus stage column moves just outside it, by at most half a pitch, or is dropped. One more
+cluster stands at the middle of the register block (``u_regs``), of the packer and of each lane's output writer,
+where late changes are most likely. Each cluster holds the cells below, in drives that synthesis may use and in the
+threshold that the flow uses for each kind. HB1xp67 is the only fractional drive, because hold repair uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - inputs
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - clock, data, scan input and scan enable tied low
+   * - ``ICGx1_ASAP7_75t_R``
+     - 1
+     - clock, enable and test enable tied low
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - tied low
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - tied high
+   * - ``INVx2_ASAP7_75t_R``
+     - 2
+     - tied low
+   * - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``, ``XOR2x2_ASAP7_75t_R``
+     - 1 each
+     - tied low
+   * - ``BUFx4_ASAP7_75t_R``, ``HB1xp67_ASAP7_75t_R``
+     - 1 each
+     - tied low
+   * - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 1 each
+     - none, they feed every tied input of the cluster
+
+The NOR2 inputs are tied high and all others low, so that the series transistors of every gate are off. Outputs
+are left open. Every spare is named ``spare_<cluster>_<kind>_<number>``, such as ``spare_07_nand2_1``, and no other
+cell carries the prefix ``spare_``. The gates and the tie nets are ``dont_touch``, so that repair, tie repair and
+buffer removal leave them alone. The flops are not, because a ``dont_touch`` flop stops the tree builder, and their
+clock pins are tied low, so that no tree reaches them and they draw no clock power. Once placement has legalized
+them, the spares are fixed in place: left movable, they were drawn 10 to 25 um off their grid points toward the
+edges and corners of the core by the repair after the clock tree, which moves cells that no timing holds. Every
+later stage checks that each spare stands as made, with its master, its inputs on its cluster's ties, its outputs
+open, ``dont_touch`` on its gates and its place fixed, and stops the flow otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - clusters
+     - spare cells
+     - spare area
+     - cells of the final layout
+     - share of the cell area
+   * - 850 MHz
+     - 60 (54 on the grid, 6 at units)
+     - 960, of them 120 flops
+     - 129.5 um2
+     - 74,155 cells, 13,662 um2
+     - 0.95%
+   * - 1 GHz
+     - 60 (54 on the grid, 6 at units)
+     - 960, of them 120 flops
+     - 129.5 um2
+     - 74,228 cells, 13,699 um2
+     - 0.95%
+
+An unused spare flop is in no chain. A spare counts as unused while it carries the prefix, drives no pin or port
+and, for a flop, has its clock pin on a tie cell. A spare tie counts as used once it feeds a cell other than the
+spares. The stitching script leaves the unused spare flops out of the groups, the chains and the ``scan_en`` tree,
+and keeps the unused spare buffers and inverters that drive nothing. The floorplan check, the targets check and the
+scan shift simulation count the flops outside the chains, which must be the phase counter's two flops
+(``SCAN_UNCHAINED_FLOPS``) besides the unused spares. A spare that a change puts to use, by its output or its clock,
+counts as any other flop and must join a chain. The hand-off lists every spare with its master, place and cluster,
+and the stagger group and clock leaf of the nearest chained flop, which a flop placed there would join.
