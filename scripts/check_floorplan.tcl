@@ -347,9 +347,14 @@ foreach inst [$block getInsts] {
 check "through-bus stages" {[lindex $counts 0] == $through_bus_bits && [lindex $counts 1] == $through_bus_bits && $stray == 0} \
   "[lindex $counts 0] and [lindex $counts 1] flops, $stray outside their [format %.1f $column] um edge columns"
 
-# M6 over the corridor: sparse, and short of the west and east edges
-set corridor_straps 0
-set short_of_edge 1
+# M6 over the corridor: sparse against a band as high south of it, and short of the west and east edges by the
+# flow's setback
+set setback $::env(PDN_M6_CORRIDOR_SETBACK)
+set corridor_height [expr {$corridor_y1 - $corridor_y0}]
+set corridor_rows [dict create]
+set outside_rows [dict create]
+set corridor_straps {}
+set nearest_edge 1e9
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -358,18 +363,53 @@ foreach net_name {VDD VSS} {
       }
       set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
       if {$y > $corridor_y0 && $y < $corridor_y1} {
-        incr corridor_straps
-        if {[um [$box xMin]] - $core_x0 < $column || $core_x1 - [um [$box xMax]] < $column} {
-          set short_of_edge 0
-        }
+        dict set corridor_rows "$net_name $y" 1
+        lappend corridor_straps [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        set nearest_edge [expr {min($nearest_edge, [um [$box xMin]] - $core_x0, $core_x1 - [um [$box xMax]])}]
+      } elseif {$y > $corridor_y0 - $corridor_height && $y < $corridor_y0} {
+        dict set outside_rows "$net_name $y" 1
       }
     }
   }
 }
-set corridor_height [expr {$corridor_y1 - $corridor_y0}]
-set full_straps [expr {2 * int($corridor_height / $::env(PDN_M6_PITCH))}]
-check "corridor straps" {$corridor_straps < $full_straps && $short_of_edge} \
-  "$corridor_straps M6 straps over the corridor against $full_straps outside it, each ending short of the edge columns"
+check "corridor straps" \
+  {[dict size $corridor_rows] <= [dict size $outside_rows] / 2 && $nearest_edge >= $setback - 0.001} \
+  [format "%d rows of M6 straps over the corridor against %d in as high a band south of it, %s" \
+    [dict size $corridor_rows] [dict size $outside_rows] \
+    [format "the nearest ending %.2f um from the core edge, setback %g um" $nearest_edge $setback]]
+
+# M6 access of the through-bus pins
+# A pin on M6 is reached along its own track from the die edge. That stretch, up to the core edge, must stay
+# clear of straps by the layer's spacing, so that the router can leave the pin and drop to the lower layers.
+set spacing [um [[$tech findLayer M6] getSpacing]]
+set m6_pins 0
+set blocked {}
+foreach bterm [$block getBTerms] {
+  if {![string match cap_* [$bterm getName]] || [pin_layer $bterm] ne "M6"} {
+    continue
+  }
+  incr m6_pins
+  set box [$bterm getBBox]
+  if {[lindex [pin_side $bterm] 0] eq "west"} {
+    set x0 [expr {$die_x0 - $spacing}]
+    set x1 [expr {$core_x0 + $spacing}]
+  } else {
+    set x0 [expr {$core_x1 - $spacing}]
+    set x1 [expr {$die_x1 + $spacing}]
+  }
+  set y0 [expr {[um [$box yMin]] - $spacing}]
+  set y1 [expr {[um [$box yMax]] + $spacing}]
+  foreach strap $corridor_straps {
+    lassign $strap sx0 sy0 sx1 sy1
+    if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
+      lappend blocked [$bterm getName]
+      break
+    }
+  }
+}
+set examples [expr {[llength $blocked] ? ", such as [join [lrange $blocked 0 2] {, }]" : ""}]
+check "pin access" {$m6_pins > 0 && [llength $blocked] == 0} \
+  "[llength $blocked] of $m6_pins through-bus pins on M6 with a strap over their track between the die and core edges$examples"
 
 # Signal layers of the layout
 set high 0
@@ -494,16 +534,63 @@ foreach chain $chains {
     lappend faults "$scan_out comes from $source, not from the end of chain $index"
   }
 }
+# Count the flops outside the chains
+# Unused spare flops, told by their prefix, have their clock pins tied and belong in no chain. A spare that a
+# change has put to use, by its output or its clock, counts as any other flop. The phase counter's flops are the
+# only others.
+proc unused_spare {inst} {
+  set prefix $::env(SPARE_PREFIX)
+  set name [plain_name $inst]
+  if {![string match $prefix* $name]} {
+    return 0
+  }
+  set tie [string match TIE* [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      set owner [plain_name [$other getInst]]
+      if {[$other getId] != [$iterm getId] && !($tie && [string match $prefix* $owner])} {
+        return 0
+      }
+    }
+  }
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
 set unchained 0
+set unscanned 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained [plain_name $inst]]} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(SDF|DFF)} $master] || [dict exists $chained [plain_name $inst]]} {
+    continue
+  }
+  if {[unused_spare $inst]} {
+    incr spare_flops
+  } elseif {[string match SDFH* $master]} {
     incr unchained
+  } else {
+    incr unscanned
   }
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-check "chains" {[llength $chains] == $chain_count && [llength $faults] == 0 && $unchained == 0} \
-  [expr {[llength $faults] ? [join [lrange $faults 0 4] {; }] : "[llength $chains] chains, 4 in each group, every scan flop in one, $unchained left out"}]
+set outside "$unchained scan flops, $unscanned other flops against $::env(SCAN_UNCHAINED_FLOPS), and $spare_flops unused spare flops"
+check "chains" {[llength $chains] == $chain_count && [llength $faults] == 0 && $unchained == 0
+                && $unscanned == $::env(SCAN_UNCHAINED_FLOPS)} \
+  [expr {[llength $faults] ? [join [lrange $faults 0 4] {; }] : "[llength $chains] chains, 4 in each group; outside them $outside"}]
 check "chain balance" {($longest - $shortest) <= $chain_balance * $longest} \
   "lengths $shortest to $longest, spread [format %.1f [expr {100.0 * ($longest - $shortest) / $longest}]]% of the longest"
 
