@@ -129,6 +129,7 @@ lint:
 # Reference model tests
 model-test:
 	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q $(wildcard eco/*/test_*.py)
 
 # Sign-off
 # The early run takes the placed layout where the flow gives one, else the synthesized netlist.
