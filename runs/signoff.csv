@@ -1,18 +1,18 @@
 name,figure,value
 eremurus_txc,bench_block_cycles,192
-eremurus_txc,cell_area_um2,13532.9
+eremurus_txc,cell_area_um2,13661.6
 eremurus_txc,core_area_um2,25218.6
 eremurus_txc,die_area_um2,25923.8
 eremurus_txc,excepted_endpoints,504
 eremurus_txc,exceptions,18
-eremurus_txc,hold_slack_ns,0.008835
+eremurus_txc,hold_slack_ns,0.007784
 eremurus_txc,max_delays_ns,1.176
 eremurus_txc,period_ns,1.176
-eremurus_txc,power_mw,68.7142
-eremurus_txc,setup_slack_ns,0.146096
+eremurus_txc,power_mw,68.6307
+eremurus_txc,setup_slack_ns,0.192492
 eremurus_txc,synth_cells,61623
 eremurus_txc,timed_endpoints,183796
-eremurus_txc,wire_length_um,539568
+eremurus_txc,wire_length_um,542646
 eremurus_txc_1g,bench_block_cycles,192
 eremurus_txc_1g,cell_area_um2,13549.3
 eremurus_txc_1g,core_area_um2,25218.6
