@@ -10,6 +10,10 @@ pnr_script = $(PNR) -no_splash -threads $(PNR_THREADS) -exit -log $(2) $(1)
 # laypnr's hold repair also pads ends that already meet the margin, against crosstalk that sign-off does not
 # time (RSZ-9495). -hold_missed_only leaves those alone and keeps the margin for the ends that miss it.
 export PNR_HOLD_OPTIONS ?= -hold_missed_only
+
+# A metal-only ECO may add no cell, so laypnr's detailed route cures antennas there with metal bridges alone,
+# in place of the repeaters and diodes that it may insert otherwise.
+export PNR_ECO_ROUTE_OPTIONS ?= -bridge_antennas
 # ---------------------------------------------------------------------------
 
 # ---------------------------------------------------------------------------
