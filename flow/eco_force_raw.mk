@@ -7,6 +7,7 @@ FORCE_RAW_SYNTH ?= $(or $(ECO_NETLIST),$(FORCE_RAW_BUILD)/synth/$(TOP).v)
 FORCE_RAW_BASE ?= $(or $(ECO_BASE_LAYOUT),$(PNR_LAYOUT))
 FORCE_RAW_BASE_CHAINS ?= $(or $(ECO_BASE_CHAINS),$(PNR_CHAINS))
 FORCE_RAW_BASE_SYNTH ?= $(or $(ECO_BASE_NETLIST),$(SYNTH_NETLIST))
+FORCE_RAW_BASE_SPARES ?= $(dir $(FORCE_RAW_BASE_CHAINS))spares.txt
 FORCE_RAW_LAYOUT ?= $(or $(ECO_LAYOUT),$(FORCE_RAW_BUILD)/layout)
 FORCE_RAW_CHAINS ?= $(or $(ECO_CHAINS),$(FORCE_RAW_LAYOUT)/chains.txt)
 FORCE_RAW_PNR ?= $(FORCE_RAW_BUILD)/pnr
@@ -17,7 +18,7 @@ FORCE_RAW_GDS := $(FORCE_RAW_LAYOUT)/$(TOP).gds
 # The new register as the patched netlist names it, and the flop whose clock leaf it takes
 FORCE_RAW_REGISTER ?= u_regs.force_raw$$_DFFE_PP_
 export ECO_CLOCK_FLOP ?= u_regs.hold_input$$_DFFE_PP_
-export SPARE_CELLS ?= spare_*
+export SPARE_PREFIX ?= spare_
 export ECO_HOLD_GOAL ?= 6
 export ECO_BUFFER_REACH ?= 40
 export ECO_DELAY_SPARE ?= HB1
@@ -47,18 +48,20 @@ $(FORCE_RAW_PNR)/cones.txt: $(FORCE_RAW_SYNTH) $(FORCE_RAW_BASE_SYNTH) scripts/e
 $(FORCE_RAW_PNR)/plan.tcl: $(FORCE_RAW_SYNTH) $(FORCE_RAW_BASE)/$(TOP).def scripts/eco_cones.py
 	@mkdir -p $(FORCE_RAW_PNR)
 	$(call eco_cones,plan) --base $(FORCE_RAW_BASE)/$(TOP).v --patched $(FORCE_RAW_SYNTH) \
-	    --new '$(FORCE_RAW_REGISTER)' --spare-prefix '$(subst *,,$(SPARE_CELLS))' \
+	    --new '$(FORCE_RAW_REGISTER)' --spare-prefix '$(SPARE_PREFIX)' \
 	    --out $@ --report $(FORCE_RAW_PNR)/plan.txt
 
 # Build the plan from spares on the base's final database, stitch the new flop and route the touched nets
+# The ECO's folder links the base database, and the base's list of spares, which the final stage checks.
 $(FORCE_RAW_PNR)/9_force_raw.odb: $(FORCE_RAW_PNR)/plan.tcl $(FORCE_RAW_BASE)/$(TOP).def $(FORCE_RAW_BASE_CHAINS) \
   flow/eco_force_raw.tcl flow/eco_paths.tcl $(PNR_SETUP)
 	@mkdir -p $(FORCE_RAW_LOGS)
 	ln -sfn $(abspath $(FORCE_RAW_BASE)/$(TOP).odb) $(FORCE_RAW_PNR)/0_base.odb
+	if [ -f $(FORCE_RAW_BASE_SPARES) ]; then ln -sfn $(abspath $(FORCE_RAW_BASE_SPARES)) $(FORCE_RAW_PNR)/spares.txt; fi
 	PNR_RESULTS=$(FORCE_RAW_PNR) PNR_CORNERS="slow fast" ECO_FROM=0_base ECO_TO=9_force_raw \
 	ECO_PLAN=$(FORCE_RAW_PNR)/plan.tcl ECO_CHAINS_FROM=$(FORCE_RAW_BASE_CHAINS) ECO_CHAINS_TO=$(FORCE_RAW_CHAINS) \
 	  $(call pnr_script,flow/eco_force_raw.tcl,$(FORCE_RAW_LOGS)/9_force_raw.log)
-$(FORCE_RAW_CHAINS) $(FORCE_RAW_PNR)/spares.txt: $(FORCE_RAW_PNR)/9_force_raw.odb ;
+$(FORCE_RAW_CHAINS) $(FORCE_RAW_PNR)/eco_spares.txt: $(FORCE_RAW_PNR)/9_force_raw.odb ;
 
 # Time every sign-off mode at each corner on the ECO's layout, one session each
 $(FORCE_RAW_PNR)/9_force_raw_timing.txt: $(FORCE_RAW_PNR)/9_force_raw.odb flow/eco_force_raw_timing.tcl \
@@ -81,15 +84,15 @@ $(FORCE_RAW_DEF): $(FORCE_RAW_PNR)/9_force_raw.odb flow/final.tcl $(PNR_SETUP)
 	@mkdir -p $(FORCE_RAW_LAYOUT)
 	PNR_RESULTS=$(FORCE_RAW_PNR) PNR_CORNERS="slow fast" PNR_FINAL_FROM=9_force_raw PNR_LAYOUT=$(FORCE_RAW_LAYOUT) \
 	  $(call pnr_script,flow/final.tcl,$(FORCE_RAW_LOGS)/10_final.log)
-$(FORCE_RAW_GDS): $(FORCE_RAW_DEF) ;
+$(addprefix $(FORCE_RAW_LAYOUT)/$(TOP),.gds .odb .v _power.v .spef .lef): $(FORCE_RAW_DEF) ;
 
 # Compare the final netlist with the patched RTL's, with the spare flop under the new register's name, over
 # two further random draws; the sign-off equivalence check is the proof
-force_raw_rename = $$(awk '$$1 == "force_raw" {print $$3 "=$(FORCE_RAW_REGISTER)"}' $(FORCE_RAW_PNR)/spares.txt)
-eco-force-raw-verify: $(FORCE_RAW_DEF) $(FORCE_RAW_PNR)/spares.txt
+force_raw_rename = $$(awk '$$1 == "force_raw" {print $$3 "=$(FORCE_RAW_REGISTER)"}' $(FORCE_RAW_PNR)/eco_spares.txt)
+eco-force-raw-verify: $(FORCE_RAW_DEF) $(FORCE_RAW_PNR)/eco_spares.txt
 	for seed in 2 3; do \
 	  $(call eco_cones,compare) --base $(FORCE_RAW_LAYOUT)/$(TOP).v --patched $(FORCE_RAW_SYNTH) --seed $$seed \
-	      --rename "$(force_raw_rename)" --ignore '$(SPARE_CELLS)' --expect-same \
+	      --rename "$(force_raw_rename)" --ignore '$(SPARE_PREFIX)*' --expect-same \
 	      --out $(FORCE_RAW_PNR)/verify_$$seed.txt || exit 1; \
 	done
 

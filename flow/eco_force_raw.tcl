@@ -78,7 +78,7 @@ lassign [layout_state] cells_before nets_before
 global_route -start_incremental
 
 # List the free spares by kind: a spare is free while its outputs are open
-set spare_pattern $::env(SPARE_CELLS)
+set spare_pattern $::env(SPARE_PREFIX)*
 set free [dict create]
 set ties {}
 foreach inst [$block getInsts] {
@@ -428,7 +428,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # List the spares in use
-set stream [open $results/spares.txt w]
+set stream [open $results/eco_spares.txt w]
 puts $stream "# role kind spare"
 foreach row $used_spares {
   puts $stream [join $row " "]

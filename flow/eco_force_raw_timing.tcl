@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] mode_timing.tcl]
 source [file join [file dirname [info script]] eco_paths.tcl]
 
 # Report the paths through the spares that the ECO uses
-set spares [eco_spares $results/spares.txt]
+set spares [eco_spares $results/eco_spares.txt]
 set eco_report $results/timing/${stage}_${mode}_${corners}_eco.rpt
 set paths_min [eco_paths $spares min 10]
 set paths_max [eco_paths $spares max 10]
