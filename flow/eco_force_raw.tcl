@@ -291,13 +291,30 @@ if {$position < 0} {
 }
 lassign [lindex $chains $chain_index 0] number group scan_in scan_out length
 set order [lindex $chains $chain_index 1]
-set link [[$best findITerm QN] getNet]
 if {$position == [llength $order] - 1} {
   set following [[find_object Inst scan_out_buffer_$number] findITerm A]
 } else {
   set following [[find_object Inst [lindex $order $position+1]] findITerm SI]
 }
-if {[$following getNet] ne $link} {
+
+# Follow the link through the buffers and delay cells that hold repair may have put on it; the new flop takes
+# the link where the following flop took it, so that those cells keep padding the neighbour's path
+set link [$following getNet]
+set net [[$best findITerm QN] getNet]
+for {set step 0} {$net ne $link && $step < 16} {incr step} {
+  set next ""
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  if {$next eq ""} {
+    break
+  }
+  set net $next
+}
+if {$net ne $link} {
   error "the chain file does not match the layout after $neighbour"
 }
 $following disconnect
