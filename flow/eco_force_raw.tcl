@@ -41,6 +41,28 @@ proc mean_point {points} {
   return [list $x $y]
 }
 
+# Move a pin to a net; the dont_touch that spares and the RTL's own cells carry is lifted for the move alone
+proc rewire {iterm net} {
+  set inst [$iterm getInst]
+  set nets [lsort -unique [list [$iterm getNet] $net]]
+  set kept [$inst isDoNotTouch]
+  set kept_nets [lmap item $nets {expr {$item eq "NULL" ? 0 : [$item isDoNotTouch]}}]
+  $inst setDoNotTouch 0
+  foreach item $nets {
+    if {$item ne "NULL"} {
+      $item setDoNotTouch 0
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+  foreach item $nets kept_net $kept_nets {
+    if {$item ne "NULL"} {
+      $item setDoNotTouch $kept_net
+    }
+  }
+}
+
 # Place of a net: its driver, or the mean of its pins
 proc net_point {net} {
   set points {}
@@ -167,7 +189,7 @@ set leaf [[$reference findITerm CLK] getNet]
 puts "clock leaf [plain_name $leaf] of [plain_name $reference], [llength [$leaf getITerms]] pins"
 set flop [take_spare SDFH [center_of $reference]]
 set register_net [odb::dbNet_create $block eco_force_raw_bit]
-[$flop findITerm QN] connect $register_net
+rewire [$flop findITerm QN] $register_net
 
 # Build the planned gates, each from the free spare nearest to the signals that it joins
 set gate_nets [dict create]
@@ -211,11 +233,10 @@ foreach gate $eco_plan(gates) {
   lappend used_spares [list $name $kind [plain_name $inst]]
   foreach {pin value} $pins {
     set iterm [$inst findITerm $pin]
-    $iterm disconnect
-    $iterm connect [signal_net $value [center_of $inst]]
+    rewire $iterm [signal_net $value [center_of $inst]]
   }
   set output [odb::dbNet_create $block eco_force_raw_$name]
-  [$inst findITerm Y] connect $output
+  rewire [$inst findITerm Y] $output
   dict set gate_nets $name $output
 
   # Hand the loads of a rectified net to the gate, keeping scan inputs on the old net
@@ -228,8 +249,7 @@ foreach gate $eco_plan(gates) {
       if {[string match $spare_pattern [plain_name [$iterm getInst]]]} {
         continue
       }
-      $iterm disconnect
-      $iterm connect $output
+      rewire $iterm $output
       incr count
     }
     foreach bterm [$moved getBTerms] {
@@ -244,8 +264,7 @@ foreach gate $eco_plan(gates) {
 # Clock the new flop from the leaf and feed it the planned next state
 foreach {pin net} [list CLK $leaf D [signal_net $eco_plan(data) {0 0}]] {
   set iterm [$flop findITerm $pin]
-  $iterm disconnect
-  $iterm connect $net
+  rewire $iterm $net
 }
 
 # Read the base chains
@@ -317,12 +336,10 @@ for {set step 0} {$net ne $link && $step < 16} {incr step} {
 if {$net ne $link} {
   error "the chain file does not match the layout after $neighbour"
 }
-$following disconnect
-$following connect $register_net
+rewire $following $register_net
 foreach {pin net} [list SI $link SE [[$best findITerm SE] getNet]] {
   set iterm [$flop findITerm $pin]
-  $iterm disconnect
-  $iterm connect $net
+  rewire $iterm $net
 }
 set order [linsert $order $position+1 [plain_name $flop]]
 lset chains $chain_index [list [list $number $group $scan_in $scan_out [llength $order]] $order]
@@ -347,12 +364,10 @@ if {[llength $far] > 0} {
   set buffer [take_spare BUF [center_of $flop]]
   lappend used_spares [list bit_buffer BUF [plain_name $buffer]]
   set far_net [odb::dbNet_create $block eco_force_raw_bit_far]
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $register_net
-  [$buffer findITerm Y] connect $far_net
+  rewire [$buffer findITerm A] $register_net
+  rewire [$buffer findITerm Y] $far_net
   foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $far_net
+    rewire $iterm $far_net
   }
   puts "bit_buffer: [plain_name $buffer] drives [llength $far] loads over $reach um from the flop"
 }
@@ -432,11 +447,9 @@ for {set round 1} {$round <= 3} {incr round} {
     set delay [take_spare $::env(ECO_DELAY_SPARE) [center_of $inst]]
     lappend used_spares [list hold_[llength $used_spares] $::env(ECO_DELAY_SPARE) [plain_name $delay]]
     set padded_net [odb::dbNet_create $block eco_force_raw_hold_[llength $used_spares]]
-    [$delay findITerm A] disconnect
-    [$delay findITerm A] connect $net
-    [$delay findITerm Y] connect $padded_net
-    $iterm disconnect
-    $iterm connect $padded_net
+    rewire [$delay findITerm A] $net
+    rewire [$delay findITerm Y] $padded_net
+    rewire $iterm $padded_net
     lappend padded [$net getName] [$padded_net getName]
     puts [format "hold round %d: %s pads %s (%+.1f ps)" $round [plain_name $delay] $end $slack]
   }
