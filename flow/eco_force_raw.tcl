@@ -377,7 +377,7 @@ file mkdir [file dirname $::env(ECO_CHAINS_TO)]
 set stream [open $::env(ECO_CHAINS_TO) w]
 puts $stream [join $header \n]
 foreach chain $chains {
-  puts $stream "chain [lindex $chain 0]"
+  puts $stream "chain [join [lindex $chain 0] { }]"
   puts $stream [join [lindex $chain 1] \n]
 }
 close $stream
