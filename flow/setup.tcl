@@ -176,6 +176,7 @@ proc check_spares {} {
   set stream [open $results/spares.txt]
   set listed [dict create]
   set area 0.0
+  set used 0
   set faults {}
   while {[gets $stream line] >= 0} {
     if {[lindex $line 0] ne "spare"} {
@@ -192,11 +193,17 @@ proc check_spares {} {
     if {[[$inst getMaster] getName] ne $master} {
       lappend faults "$name is a [[$inst getMaster] getName], not a $master"
     }
-    if {[$inst isDoNotTouch] == [regexp {^(SDF|DFF)} $master]} {
-      lappend faults "$name is [expr {[$inst isDoNotTouch] ? {} : {not }}]dont_touch"
-    }
     if {![$inst isFixed]} {
       lappend faults "$name is not fixed"
+    }
+
+    # Skip the ties and open outputs of a spare that a metal change has put to use
+    if {![unused_spare $inst]} {
+      incr used
+      continue
+    }
+    if {[$inst isDoNotTouch] == [regexp {^(SDF|DFF)} $master]} {
+      lappend faults "$name is [expr {[$inst isDoNotTouch] ? {} : {not }}]dont_touch"
     }
     set tie_pattern [format "%s%02d_tie_*" $prefix $cluster]
     foreach iterm [$inst getITerms] {
@@ -229,5 +236,6 @@ proc check_spares {} {
   if {[llength $faults] > 0} {
     error "[llength $faults] faults in the spare cells, such as [join [lrange $faults 0 4] {; }]"
   }
-  puts [format "spares: %d spare cells, %.1f um2, stand as the spare stage made them" [dict size $listed] $area]
+  puts [format "spares: %d spare cells, %.1f um2, %d in use, stand as the spare stage made them" \
+    [dict size $listed] $area $used]
 }
