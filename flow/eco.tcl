@@ -28,6 +28,26 @@ if {"setup" in $::env(ECO_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
 repair_hold
+
+# Pad the ring inputs to a wider hold margin, in the rounds of the sign-off modes
+# Their budgets count from the register nearest the mean clock arrival. At the fast corner the sign-off's own
+# extraction chose one 6 ps earlier than this session did on the 1 GHz layout with spare cells, so in capture the
+# ring inputs, whose registers take group 3's clock through the test clock mux, read 3.5 ps of hold there against
+# 10.2 ps here. Each end under the wider margin gets a delay cell in front of its register.
+if {$round ne "flow"} {
+  set delay_cell [get_lib_cells $::env(ECO_PORT_HOLD_CELL)]
+  unset_dont_use $delay_cell
+  set padded 0
+  foreach pin [get_fanout -from [get_ports $::env(ECO_PORT_HOLD_PORTS)] -endpoints_only] {
+    if {[get_property $pin slack_min] < $::env(ECO_PORT_HOLD_MARGIN)} {
+      insert_buffer -buffer_cell $::env(ECO_PORT_HOLD_CELL) -load_pins $pin -buffer_name port_hold -net_name port_hold
+      incr padded
+    }
+  }
+  set_dont_use $delay_cell
+  puts "eco round $round: $padded ends of $::env(ECO_PORT_HOLD_PORTS) padded to $::env(ECO_PORT_HOLD_MARGIN) ps of hold"
+}
+
 # Hold repair may size a buffer down to a delay cell that cannot drive its wire, so slew and load are
 # repaired again after it, with a margin for sign-off's own extraction; a later round, or sign-off, times hold
 # on what this changes.

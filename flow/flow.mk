@@ -207,6 +207,9 @@ $(PNR_RESULTS)/6_route.odb: $(PNR_RESULTS)/6_1_global_route.odb flow/route.tcl $
 # session with both corners misjudges hold at the ports, whose delays count from a register's clock pin.
 ECO_MODES ?= shift capture func bist
 ECO_CORNERS ?= fast slow
+export ECO_PORT_HOLD_PORTS ?= ring_in_*
+export ECO_PORT_HOLD_MARGIN ?= 17
+export ECO_PORT_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
 ECO_MODE_SDC = $(foreach mode,$(ECO_MODES),constraints/$(mode).sdc)
 
 $(PNR_RESULTS)/7_eco.odb: $(PNR_RESULTS)/6_route.odb flow/eco.tcl $(PNR_SETUP) $(ECO_MODE_SDC)
