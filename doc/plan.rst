@@ -403,13 +403,13 @@ open, ``dont_touch`` on its gates and its place fixed, and stops the flow otherw
      - 60 (54 on the grid, 6 at units)
      - 960, of them 120 flops
      - 129.5 um2
-     - 74,155 cells, 13,662 um2
+     - 74,189 cells, 13,664 um2
      - 0.95%
    * - 1 GHz
      - 60 (54 on the grid, 6 at units)
      - 960, of them 120 flops
      - 129.5 um2
-     - 74,228 cells, 13,699 um2
+     - 74,258 cells, 13,701 um2
      - 0.95%
 
 An unused spare flop is in no chain. A spare counts as unused while it carries the prefix, drives no pin or port
