@@ -121,7 +121,8 @@ own-checks-bad: xcheck-bad scan-sim-bad scan-sim-handoff-bad scan-sim-spare-bad 
 HOLD_COST_POWER ?= build/signoff/$(SIGNOFF_NAME)/power/instances.tsv
 HOLD_COST_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
     asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
-hold_cost_run = $(PYTHON) scripts/hold_cost.py --def $(PNR_LAYOUT)/eremurus_txc.def --lef $(HOLD_COST_LEF)
+hold_cost_run = $(PYTHON) scripts/hold_cost.py --def $(PNR_LAYOUT)/eremurus_txc.def --lef $(HOLD_COST_LEF) \
+    --spare-prefix $(SPARE_PREFIX)
 
 hold-cost: $(PNR_LAYOUT)/eremurus_txc.def
 	$(hold_cost_run) --power $(HOLD_COST_POWER) --label "the $(GRADE) grade's layout run $(HANDOFF_RUN)" \

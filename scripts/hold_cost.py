@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Cost of the hold repair on a final layout: count, area and workload power of the hold buffers.
 
-Hold buffers are the cells that the flow's hold repair inserts (instances named holdN) and the delay cells
-(HB*) that it sizes cells into. The count and area come from the final DEF and the kit's LEF sizes, the power
+Hold buffers are the cells that the flow's hold repair inserts (instances named holdN, and port_holdN in front of
+the ring inputs) and the delay cells (HB*) that it sizes cells into. The spare cells' delay cells, told by their
+prefix, are no hold repair and are left out. The count and area come from the final DEF and the kit's LEF sizes, the power
 from the sign-off power run's table of instances (workload activity, typical corner). Any file that is
 missing, a row that does not parse, or a layout without hold buffers stops the report with an error.
 """
@@ -57,10 +58,6 @@ def def_components(path):
     return components
 
 
-def is_hold_buffer(name, cell):
-    return re.fullmatch(r"hold\d+", name) is not None or cell.startswith("HB")
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True, type=Path)
@@ -68,6 +65,7 @@ def main():
     parser.add_argument("--power", required=True, type=Path, help="the sign-off power run's instances.tsv")
     parser.add_argument("--label", required=True)
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
     arguments = parser.parse_args()
 
     for path in [arguments.layout, arguments.power, *arguments.lef]:
@@ -76,8 +74,9 @@ def main():
 
     sizes = lef_sizes(arguments.lef)
     components = def_components(arguments.layout)
-    inserted = {name for name, cell in components.items() if re.fullmatch(r"hold\d+", name)}
-    delay_cells = {name for name, cell in components.items() if cell.startswith("HB")}
+    inserted = {name for name, cell in components.items() if re.fullmatch(r"(port_)?hold\d+", name)}
+    delay_cells = {name for name, cell in components.items()
+                   if cell.startswith("HB") and not name.startswith(arguments.spare_prefix)}
     buffers = inserted | delay_cells
     if not buffers:
         fail(f"{arguments.layout} has no hold buffer")
