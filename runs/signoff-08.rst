@@ -67,5 +67,9 @@ Against release 1.1
 The drop falls because the corridor's M6 straps now run to 2 um from the core's edges, as in the 1 GHz grade, so
 that the stage-1 column at the west edge, where the worst point still lies, draws its current through M6. The
 spares add 0.95% of cell area and, with their inputs tied and their flops' clocks tied low, no measurable power.
-Hold at FF is 1 ps lower than in release 1.1, at a capture-mode end, and 1.8 ps over the goal. The release bars
-are recorded with the 1 GHz base in the README.
+Hold at FF is 1 ps lower than in release 1.1, at a capture-mode end, and 1.8 ps over the goal.
+
+pnr-17 is not the release 1.2 base. The 1 GHz grade's sign-off at the same commit missed the hold goal at a ring
+input (signoff-09), and the ring inputs' padding that fixed it is in both grades' flow, so the 850 MHz base was laid
+out again as pnr-19 and signed off with the release bars in signoff-10. The rows that this run recorded in
+``runs/signoff.csv`` stayed, since pnr-19's figures lie within 2% of them.
