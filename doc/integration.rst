@@ -28,6 +28,95 @@ corners in every mode; the cost at 1 GHz is 2,216 hold buffers and delay cells, 
 0.24 mW or 0.3% of the workload power (``make hold-cost`` on pnr-15). At 850 MHz it is 2,302 cells, 173 um2 and 0.25
 mW (on pnr-16).
 
+Releases, spare cells and the metal-only ECO
+--------------------------------------------
+
+Release 1.2 is a new base for both grades. It carries 960 spare cells in 60 clusters in its base layers, so that a
+late functional change can be made in the metal masks alone. Release 1.3 is the first such change, the ECO
+``force_raw``, which adds ``CTRL[1]`` (``FORCE_RAW``, see the interface specification, section Raw payloads) to both
+grades' release 1.2 layouts. Its base layers are those of release 1.2, cell for cell and place for place, fill
+included, and only the wiring of 36 nets differs. Integrate the release 1.3 views of the grade that you use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - grade
+     - layout
+     - views (``make`` target and folder)
+   * - 1.2
+     - 850 MHz
+     - base with spare cells
+     - ``make handoff``, ``build/handoff``
+   * - 1.2
+     - 1 GHz
+     - base with spare cells
+     - ``make handoff GRADE=1g``, ``build/1g/handoff``
+   * - 1.3
+     - 850 MHz
+     - release 1.2 base with the ECO ``force_raw`` in metal
+     - ``make handoff ECO=force_raw``, ``build/eco/force_raw/handoff``
+   * - 1.3
+     - 1 GHz
+     - release 1.2 base with the ECO ``force_raw`` in metal
+     - ``make handoff GRADE=1g ECO=force_raw``, ``build/1g/eco/force_raw/handoff``
+
+Each set holds the views of the next section, and each set of a base also holds ``spare_cells.txt``.
+
+Spare cells
+~~~~~~~~~~~
+
+The clusters stand on a grid of about 20 um over the standard-cell area, outside the macro halos, the pin channels
+and the through-bus stage columns, with one more cluster at the register block, the packer and each lane's output
+writer. Each cluster holds two ``SDFHx1``, one ``ICGx1``, two each of ``NAND2x1``, ``NOR2x1`` and ``INVx2``, one each
+of ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``BUFx4`` and ``HB1xp67``, and one tie-low and one tie-high cell that all
+its tied inputs share. Every spare is named ``spare_<cluster>_<kind>_<number>``, and no other cell carries the
+prefix ``spare_``. The spares take 129.5 um2, 0.95% of the cell area.
+
+An unused spare has its inputs on its cluster's ties and its outputs open. The NOR2 inputs are tied high and all
+others low. The gates are ``dont_touch``, and the flops are not, because the clock tree builder stops on a
+``dont_touch`` flop. A spare flop's clock pin is tied low, so that it loads no clock tree and draws no clock power.
+Unused spare flops are in no scan chain. Every spare is placed as FIXED in the final DEF.
+
+``spare_cells.txt`` lists every spare with its master, the lower-left corner of its place, its cluster, and the
+stagger group and clock leaf net of the nearest chained flop. A flop put to use there must join a chain of that
+group, next to a flop on that clock leaf, so that the chain keeps its group and its hold margin. A spare counts as
+used once it drives a pin or port or, for a flop, once its clock pin leaves the tie. The floorplan check, the targets
+check and the scan shift simulation then count it as any other cell or flop, and a used flop outside a chain fails
+them.
+
+The ECO force_raw
+~~~~~~~~~~~~~~~~~
+
+The ECO is a scripted stage on each grade's base final database (``make ECO=force_raw eco-force-raw``). It
+synthesizes the patched RTL, compares the changed registers' fan-in cones with the base netlist, and builds the
+difference from 15 spares near the logic that they join. It then routes the 36 touched nets again, writes the final
+views with the base's final stage, and proves the final netlist against the patched RTL's netlist on random
+patterns before the sign-off's own equivalence check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spares
+     - role
+   * - one ``SDFHx1``
+     - ``u_regs.force_raw``, on the clock leaf of ``u_regs.hold_input``, in chain 12 of group 3
+   * - one each of ``NOR2x1``, ``INVx2`` and ``AOI22x1``
+     - write from ``CTRL`` bit 1 and clear by the core reset
+   * - a ``NAND2x1`` and an ``INVx2`` in each lane
+     - the format choice: a kept block is coded only while ``FORCE_RAW`` is 0
+   * - one each of ``NOR2x1`` and ``XOR2x2``
+     - read-back at ``CTRL[1]``
+   * - one ``BUFx4``
+     - drives the lanes that lie more than 40 um from the flop
+
+No cell was added, removed or moved, fill included. The new flop follows a flop on its own clock leaf in chain 12,
+which grows from 1,297 to 1,298 flops, and the hand-off chain file of release 1.3 carries it. The mask layers that
+differ between the release 1.2 and release 1.3 GDS of each grade are listed in ``mask_layers.txt`` of the ECO's
+layout folder: M1 to M7 and V1 to V6, where the spares' pins are reached and the touched nets run. Every base layer
+below M1 (active, poly, gate and contact layers, implants and wells) is the same, so a 1.3 mask set reuses every
+base mask of 1.2.
+
 Hand-off views
 --------------
 

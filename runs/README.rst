@@ -279,6 +279,54 @@ setting. A record covers each run that decided something.
      - 72,927
      - 64.8%
      - 2,027, 2,140, 2,203
+   * - pnr-17
+     - 2026-12-23
+     - 61,623
+     - final views
+     - +192 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0 (17 edges)
+     - 0
+     - 74,155
+     - 65.6%
+     - 1,899, 2,094, 2,128
+   * - pnr-18 (1 GHz)
+     - 2026-12-23
+     - 61,633
+     - final views
+     - +44.9 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - 0 (97 edges)
+     - 0
+     - 74,228
+     - 65.8%
+     - 2,013, 2,141, 2,161
+   * - pnr-19
+     - 2026-12-23
+     - 61,623
+     - final views
+     - +192 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0 (17 edges)
+     - 0
+     - 74,189
+     - 65.6%
+     - 1,899, 2,094, 2,128, and 34 at the ring inputs
+   * - pnr-20 (1 GHz)
+     - 2026-12-23
+     - 61,633
+     - final views
+     - +44.9 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0 (97 edges)
+     - 0
+     - 74,258
+     - 65.8%
+     - 2,013, 2,141, 2,161, and 30 at the ring inputs
 
 What each run changed:
 
@@ -328,6 +376,18 @@ What each run changed:
   and GDS have the same SHA-256 digests as pnr-11's. Sign-off run signoff-07 judged it under the limits that
   now hold the hold goal (`signoff-07`_).
 
+- pnr-17: the release 1.2 base at 850 MHz as first built, ``make signoff-base`` in a fresh clone of commit 798279c:
+  960 spare cells in 60 clusters placed after global placement (``flow/spares.tcl``), and the corridor's M6 straps
+  2 um from the edges. Sign-off run signoff-08 passed it (`signoff-08`_).
+- pnr-18: the same commit's 1 GHz base. Sign-off run signoff-09 failed it on the hold goal at a ring input
+  (`signoff-09`_), which led to the ring inputs' hold padding.
+- pnr-19 and pnr-20: the release 1.2 bases at 850 MHz and 1 GHz, with the ring inputs padded to 17 ps of hold, built
+  in a fresh clone of commit 0bdb51a. Sign-off runs signoff-10 and signoff-11 passed them with the release bars
+  (`signoff-10`_).
+- eco-01: the first run of the metal-only ECO ``force_raw`` on both grades' spare bases (`eco-01-force-raw`_).
+- eco-02 and eco-03: the ECO ``force_raw`` on pnr-19 and pnr-20 in the same clone, judged by signoff-12 and
+  signoff-13 (`signoff-12`_).
+
 .. _pnr-01-scan-enable-and-budgets: pnr-01-scan-enable-and-budgets.rst
 .. _pnr-02-macro-clock-load: pnr-02-macro-clock-load.rst
 .. _pnr-03-context-table-drc: pnr-03-context-table-drc.rst
@@ -344,6 +404,11 @@ What each run changed:
 .. _signoff-03: signoff-03.rst
 .. _signoff-04: signoff-04.rst
 .. _signoff-05: signoff-05.rst
+.. _signoff-08: signoff-08.rst
+.. _signoff-09: signoff-09.rst
+.. _signoff-10: signoff-10.rst
+.. _signoff-12: signoff-12.rst
+.. _eco-01-force-raw: eco-01-force-raw.rst
 
 Time of each stage
 ------------------
