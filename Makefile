@@ -58,6 +58,7 @@ ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_BASE_LAYOUT := $(BASE_BUILD)/layout
 ECO_BASE_NETLIST := $(BASE_BUILD)/synth/$(TOP).v
 ECO_BASE_CHAINS := $(BASE_BUILD)/pnr/chains.txt
+ECO_BASE_SPARES := $(BASE_BUILD)/pnr/spares.txt
 ECO_NETLIST := $(BUILD)/synth/$(TOP).v
 ECO_LAYOUT := $(BUILD)/layout
 ECO_CHAINS := $(ECO_LAYOUT)/chains.txt
@@ -90,6 +91,7 @@ PNR_LAYOUT := $(PNR_RESULTS)/layout
 FINAL_DEF := $(ECO_LAYOUT)/$(TOP).def
 FINAL_GDS := $(ECO_LAYOUT)/$(TOP).gds
 HANDOFF_CHAINS := $(ECO_CHAINS)
+PNR_SPARES := $(ECO_BASE_SPARES)
 endif
 -include flow/flow.mk
 ifneq ($(ECO),)
@@ -243,7 +245,7 @@ $(DESIGN_JSON): $(GRADE_DESIGN_JSON) scripts/eco_design.py $(ECO_COPY)
 lint sim xcheck eqcheck signoff-early signoff-ci $(MODE_POWER_VCD): $(DESIGN_JSON)
 
 # Build the base, where it is missing, in a make of the base's own
-ECO_BASE_FILES := $(ECO_BASE_NETLIST) $(ECO_BASE_CHAINS) \
+ECO_BASE_FILES := $(ECO_BASE_NETLIST) $(ECO_BASE_CHAINS) $(ECO_BASE_SPARES) \
     $(addprefix $(ECO_BASE_LAYOUT)/$(TOP),.def .gds .odb .v .spef)
 $(ECO_BASE_FILES) &:
 	$(fresh_make) GRADE=$(GRADE) ECO= pnr-final

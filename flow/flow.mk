@@ -103,11 +103,11 @@ PNR_SETUP = flow/setup.tcl flow/flow.mk $(GRADE_FLOW)
 PNR_PLACED_DEF = $(PNR_RESULTS)/4_place.def
 PNR_PLACED_NETLIST = $(PNR_RESULTS)/4_place.v
 PNR_CHAINS = $(PNR_RESULTS)/chains.txt
-PNR_SPARES = $(PNR_RESULTS)/spares.txt
+PNR_SPARES ?= $(PNR_RESULTS)/spares.txt
 
 # Each stage writes its DEF, the spare stage its list, and placement its netlist and chains, beside the database
 $(PNR_RESULTS)/%.def: $(PNR_RESULTS)/%.odb ;
-$(PNR_SPARES): $(PNR_RESULTS)/4_2_spares.odb ;
+$(PNR_RESULTS)/spares.txt: $(PNR_RESULTS)/4_2_spares.odb ;
 $(PNR_PLACED_NETLIST) $(PNR_CHAINS): $(PNR_RESULTS)/4_place.odb ;
 
 .PHONY: pnr-floorplan pnr-scan-swap pnr-pdn pnr-global-place pnr-spares pnr-place check-floorplan check-floorplan-bad

@@ -76,10 +76,10 @@ $(HANDOFF)/scan_chains.txt: $(HANDOFF_CHAINS) $(FINAL_DEF) scripts/handoff_views
 	$(PYTHON) scripts/handoff_views.py chains --chains $(HANDOFF_CHAINS) --netlist $(PNR_LAYOUT)/eremurus_txc.v --out $@
 
 # List the spare cells with their place, cluster, and the group and clock leaf that a flop there would join
-handoff_spares = $(PYTHON) scripts/handoff_views.py spares --flow $(PNR_SPARES) --chains $(PNR_CHAINS) \
+handoff_spares = $(PYTHON) scripts/handoff_views.py spares --flow $(PNR_SPARES) --chains $(HANDOFF_CHAINS) \
     --prefix $(SPARE_PREFIX)
 
-$(HANDOFF)/spare_cells.txt: $(FINAL_DEF) $(PNR_SPARES) $(PNR_CHAINS) scripts/handoff_views.py scripts/spare_cells.py
+$(HANDOFF)/spare_cells.txt: $(FINAL_DEF) $(PNR_SPARES) $(HANDOFF_CHAINS) scripts/handoff_views.py scripts/spare_cells.py
 	@mkdir -p $(HANDOFF)
 	$(handoff_spares) --layout $(FINAL_DEF) --out $@
 
@@ -126,7 +126,7 @@ handoff_expect_failure = if $(1) > $(HANDOFF_BAD)/$(2).log 2>&1; then \
   fi
 
 # Rename one spare of a copy of the final layout out of the prefix, which must fail the count against the flow's
-handoff-spares-bad: $(FINAL_DEF) $(PNR_SPARES) $(PNR_CHAINS)
+handoff-spares-bad: $(FINAL_DEF) $(PNR_SPARES) $(HANDOFF_CHAINS)
 	@mkdir -p $(HANDOFF_BAD)
 	sed 's/ $(SPARE_PREFIX)00_nand2_0 / renamed_00_nand2_0 /g' $(FINAL_DEF) > $(HANDOFF_BAD)/spare_renamed.def
 	! cmp -s $(FINAL_DEF) $(HANDOFF_BAD)/spare_renamed.def

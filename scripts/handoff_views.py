@@ -961,7 +961,8 @@ def write_spares(arguments):
              f"# Every spare carries the prefix {arguments.prefix}. Unused, its inputs are tied to its cluster's "
              "tie cells, its outputs are open,",
              "# and a spare flop's clock pin is tied low.",
-             "# <instance> <master> <x um> <y um> <cluster> <group> <clock leaf net>, at the cell's lower-left corner",
+             "# <instance> <master> <x um> <y um> <cluster> <group> <clock leaf net> <free or used>, at the cell's "
+             "lower-left corner",
              "# A flop there would join the chains of the group, and hang on the clock leaf, of the nearest "
              "chained flop."]
     in_use = 0
@@ -969,8 +970,9 @@ def write_spares(arguments):
         master, cluster = flow[name]
         x, y, _ = places[name]
         _, _, group, leaf = nearest(buckets, x, y)
-        lines.append(f"{name} {master} {x:.3f} {y:.3f} {cluster} {group} {leaf}")
-        in_use += not spare_cells.unused_spare(name, instances, loads, arguments.prefix)
+        used = not spare_cells.unused_spare(name, instances, loads, arguments.prefix)
+        lines.append(f"{name} {master} {x:.3f} {y:.3f} {cluster} {group} {leaf} {'used' if used else 'free'}")
+        in_use += used
     arguments.out.write_text("\n".join(lines) + "\n")
     clusters = len({cluster for _, cluster in flow.values()})
     note(f"wrote {arguments.out}: {len(found)} spares in {clusters} clusters, {in_use} of them in use")
