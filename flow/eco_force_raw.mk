@@ -31,10 +31,12 @@ eco_cones = $(PYTHON) scripts/eco_cones.py $(1) --liberty $(FORCE_RAW_LIBERTY) -
 .PHONY: eco-force-raw eco-force-raw-cones eco-force-raw-plan eco-force-raw-route eco-force-raw-timing \
     eco-force-raw-final eco-force-raw-verify eco-force-raw-masks eco-force-raw-bad
 
-eco-force-raw: eco-force-raw-cones eco-force-raw-final eco-force-raw-timing eco-force-raw-verify eco-force-raw-masks
+# Shift the changed layout's chains too, since the comparisons and the equivalence check hold scan_en low
+eco-force-raw: eco-force-raw-cones eco-force-raw-final eco-force-raw-timing eco-force-raw-verify eco-force-raw-masks \
+    $(if $(ECO),scan-sim-final)
 
 # The ECO's sign-off runs these first
-ECO_STAGE_CHECKS := eco-force-raw-cones eco-force-raw-timing eco-force-raw-verify eco-force-raw-masks
+ECO_STAGE_CHECKS := eco-force-raw-cones eco-force-raw-timing eco-force-raw-verify eco-force-raw-masks scan-sim-final
 eco-force-raw-cones: $(FORCE_RAW_PNR)/cones.txt
 eco-force-raw-plan: $(FORCE_RAW_PNR)/plan.tcl
 eco-force-raw-route: $(FORCE_RAW_PNR)/9_force_raw.odb

@@ -63,6 +63,35 @@ proc rewire {iterm net} {
   }
 }
 
+# Count the scan inputs behind a pin's instance, through buffers and delay cells, and its other loads
+# Hold repair pads scan links with such cells, and a link that passes through the change would shift the
+# changed value instead of the flop's.
+proc scan_loads {inst} {
+  set scan 0
+  set other 0
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    return [list 0 1]
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return [list 0 0]
+  }
+  incr other [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      incr scan
+      continue
+    }
+    lassign [scan_loads [$iterm getInst]] more_scan more_other
+    incr scan $more_scan
+    incr other $more_other
+  }
+  return [list $scan $other]
+}
+
 # Place of a net: its driver, or the mean of its pins
 proc net_point {net} {
   set points {}
@@ -239,15 +268,24 @@ foreach gate $eco_plan(gates) {
   rewire [$inst findITerm Y] $output
   dict set gate_nets $name $output
 
-  # Hand the loads of a rectified net to the gate, keeping scan inputs on the old net
+  # Hand the loads of a rectified net to the gate, keeping scan inputs on the old net, also behind hold buffers
   if {$move ne ""} {
     set count 0
+    set kept 0
     foreach iterm [$moved getITerms] {
       if {![$iterm isInputSignal] || [$iterm getInst] eq $inst || [[$iterm getMTerm] getName] eq "SI"} {
         continue
       }
       if {[string match $spare_pattern [plain_name [$iterm getInst]]]} {
         continue
+      }
+      lassign [scan_loads [$iterm getInst]] scan other
+      if {$scan > 0 && $other == 0} {
+        incr kept
+        continue
+      }
+      if {$scan > 0} {
+        error "[plain_name [$iterm getInst]] on [plain_name $moved] drives $scan scan inputs and $other other loads"
       }
       rewire $iterm $output
       incr count
@@ -257,7 +295,7 @@ foreach gate $eco_plan(gates) {
       $bterm connect $output
       incr count
     }
-    puts "$name: [plain_name $inst] takes $count loads of [plain_name $moved]"
+    puts "$name: [plain_name $inst] takes $count loads of [plain_name $moved], which keeps $kept scan links"
   }
 }
 
