@@ -27,3 +27,31 @@ eremurus_txc_1g,setup_slack_ns,0.047218
 eremurus_txc_1g,synth_cells,61633
 eremurus_txc_1g,timed_endpoints,183796
 eremurus_txc_1g,wire_length_um,542824
+eremurus_txc_1g_force_raw,bench_block_cycles,192
+eremurus_txc_1g_force_raw,cell_area_um2,13700.5
+eremurus_txc_1g_force_raw,core_area_um2,25218.6
+eremurus_txc_1g_force_raw,die_area_um2,25923.8
+eremurus_txc_1g_force_raw,excepted_endpoints,488
+eremurus_txc_1g_force_raw,exceptions,18
+eremurus_txc_1g_force_raw,hold_slack_ns,0.00874
+eremurus_txc_1g_force_raw,max_delays_ns,1
+eremurus_txc_1g_force_raw,period_ns,1
+eremurus_txc_1g_force_raw,power_mw,80.5793
+eremurus_txc_1g_force_raw,setup_slack_ns,0.046275
+eremurus_txc_1g_force_raw,synth_cells,63473
+eremurus_txc_1g_force_raw,timed_endpoints,183804
+eremurus_txc_1g_force_raw,wire_length_um,549822
+eremurus_txc_force_raw,bench_block_cycles,192
+eremurus_txc_force_raw,cell_area_um2,13663.5
+eremurus_txc_force_raw,core_area_um2,25218.6
+eremurus_txc_force_raw,die_area_um2,25923.8
+eremurus_txc_force_raw,excepted_endpoints,504
+eremurus_txc_force_raw,exceptions,18
+eremurus_txc_force_raw,hold_slack_ns,0.009139
+eremurus_txc_force_raw,max_delays_ns,1.176
+eremurus_txc_force_raw,period_ns,1.176
+eremurus_txc_force_raw,power_mw,68.6325
+eremurus_txc_force_raw,setup_slack_ns,0.192477
+eremurus_txc_force_raw,synth_cells,63449
+eremurus_txc_force_raw,timed_endpoints,183804
+eremurus_txc_force_raw,wire_length_um,543155
