@@ -201,8 +201,7 @@ Spare cells and the metal-only ECO
 
 The plan's section on spare cells and the metal-only ECO was reviewed against the requirements, the whole plan,
 the released project and the sign-off command's notes on ECOs. Its ids are E1 to E6, because S1 to S6 name cases
-of release 1.0. The runs that cover these rows are still to come with releases 1.2 and 1.3, so the status column
-names the run that will give each result.
+of release 1.0. The status column names the run that gave each result.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +223,8 @@ names the run that will give each result.
        ``[frozen]`` table and the ECO's own targets.
      - ``make signoff`` from a clean checkout of release 1.3, which signs off the base and the ECO of both
        grades, and CI on the base
-     - to come: release 1.3
+     - passes: ``make signoff`` of both grades from a clean checkout of release 1.3 (signoff-14 and
+       signoff-15), and CI on the base
    * - E2
      - About 110 spare ``SDFHx1`` lie below no stagger gate, so the stitching script stops on them, its
        scan-enable check counts their tied enable pins as missing, and the floorplan check counts them as
@@ -234,7 +234,9 @@ names the run that will give each result.
        exempt with a written reason, while a spare put to use is counted. The plan no longer says that the phase
        counter holds the only flops outside the chains.
      - the floorplan check and the scan shift simulation on the release 1.2 base and on the ECO
-     - to come: release 1.2 base and release 1.3
+     - passes: the floorplan check and the scan shift simulation on pnr-19 and pnr-20 (signoff-10 and
+       signoff-11) and on eco-02 and eco-03 (signoff-12 and signoff-13). The first eco-03 failed the
+       simulation in two chains, which the stage's fix mended
    * - E3
      - The floorplan check requires the corridor's M6 straps to end at least a stage-column width (12 um) from
        the core's edges, while the 1 GHz grade already sets 2 um and the plan extends 2 um to the 850 MHz grade.
@@ -243,7 +245,8 @@ names the run that will give each result.
        their M6 access. A run record gives the check on both grades, and the check is seen to fail a bad input
        through make.
      - the floorplan check of both grades in CI
-     - to come: release 1.2 base
+     - passes: ``make check-floorplan`` passes 17 of 17 rules on pnr-19 and pnr-20 and runs in CI for both
+       grades, and ``make check-floorplan-bad`` fails both strap rules in both grades (``runs/signoff-12.rst``)
    * - E4
      - The worst hold at FF is +8.8 and +9.1 ps against the 6 ps goal, at a register of the block where the new
        flop lands, and a scan link from a flop behind another clock gate can start below the goal. A cluster had
@@ -251,7 +254,8 @@ names the run that will give each result.
      - minor
      - Each cluster holds an HB delay cell, and the new flop is stitched next to a flop on its own clock leaf.
      - the hold figures of the ECO's sign-off in both grades
-     - to come: release 1.3
+     - passes: hold at FF +9.1 ps (signoff-12) and +8.7 ps (signoff-13), and +24.2 and +34.2 ps on the
+       paths through the spares in the layout flow's timing
    * - E5
      - The xp sizes are barred in synthesis, so a patch would not map onto xp spares. Spares placed before tie
        repair would get a tie cell on every input, and the cell and area counts were wrong.
@@ -259,11 +263,13 @@ names the run that will give each result.
      - The spares have drives that synthesis uses, and each cluster shares one tie-low and one tie-high cell. The
        plan gives 55 to 65 clusters of 16 cells, 880 to 1,040 cells and 0.9% to 1.0% of the cell area.
      - the cell counts of the release 1.2 base's sign-off
-     - to come: release 1.2 base
+     - passes: 60 clusters, 960 spares, 129.5 um2 or 0.95% of the cell area in both grades (pnr-19 and
+       pnr-20, signoff-10 and signoff-11)
    * - E6
      - The ``[frozen]`` start was named as the router's database, which the sign-off's tools do not read, so the
        frozen check cannot run and fails.
      - minor
      - The start is the grade's base final DEF.
      - the frozen check of each ECO configuration
-     - to come: release 1.3
+     - passes: the frozen check of each ECO configuration, 0 changes to the base layers, pins, pin order
+       and outline (signoff-12 and signoff-13)

@@ -6,11 +6,14 @@ in ASAP7, with ten SRAM macros inside, a core clock of 850 MHz, a register ring 
 staggered-clock scan in four groups. The 512-bit frame-capture bus of the chip crosses it from the west edge to the
 east edge in two pipeline stages. This guide tells you how to place, supply, clock, time and test the block.
 
-Release 1.0 is signed off. Sign-off run signoff-03 on layout run pnr-12 passed every check in all four modes at
-SS, TT and FF, and the project's own checks passed on the same layout. Layout runs pnr-13 and pnr-14, built from
-fresh clones on another machine, reproduced pnr-12's DEF and GDS, and sign-off runs signoff-04 and signoff-05 and the
-release bars passed on them with the same figures. Figures in this guide come from those runs unless another run is
-named.
+Four releases are signed off; the README gives their commits and runs. Release 1.3 is the one to integrate: the
+release 1.2 base of each grade, with 960 spare cells in its base layers, and the metal-only ECO ``force_raw`` on it
+(section Releases, spare cells and the metal-only ECO). Sign-off runs signoff-12 (850 MHz, layout run eco-02) and
+signoff-13 (1 GHz, eco-03) passed every check of the ECO in all four modes at SS, TT and FF, and signoff-10 and
+signoff-11 every check of the bases (pnr-19, pnr-20). A figure in this guide names its run. Where a section gives
+none, its figure comes from release 1.0: sign-off run signoff-03 on layout run pnr-12, whose DEF and GDS pnr-13 and
+pnr-14 reproduced and signoff-04 and signoff-05 judged with the same figures. Those sections hold for the later
+releases too, unless a later section names another figure.
 
 Speed grades and hold margin
 ----------------------------
@@ -18,15 +21,15 @@ Speed grades and hold margin
 The block comes in two speed grades from the same RTL, in the same outline and with the same pins: 850 MHz and
 1 GHz. Everything in this guide holds for both unless a figure names the 1 GHz grade. ``make handoff GRADE=1g``
 builds the 1 GHz grade's views into ``build/1g/handoff``; its constraints differ only in the core clock period and
-the one-period bounds. Sign-off run signoff-06 on layout run pnr-15 passed every check of the 1 GHz grade.
+the one-period bounds.
 
-Both grades leave at least 6 ps of hold slack at FF in every mode inside the block: 8.8 ps at 850 MHz (signoff-05) and
-9.1 ps at 1 GHz (signoff-06); signoff-07 judged the 850 MHz figure against that goal. Flat timing of the chip reads
-hold inside a block 4 to 6 ps worse than the block alone, where the top's extraction and clock arrivals differ from
-the block's own, so the margin keeps the block's paths at or above 0 ps there. The flow repairs hold to 10 ps at both
-corners in every mode; the cost at 1 GHz is 2,216 hold buffers and delay cells, 171 um2 or 1.3% of the cell area, and
-0.24 mW or 0.3% of the workload power (``make hold-cost`` on pnr-15). At 850 MHz it is 2,302 cells, 173 um2 and 0.25
-mW (on pnr-16).
+Both grades leave at least 6 ps of hold slack at FF in every mode inside the block. In release 1.3 the worst hold is
++9.1 ps at 850 MHz (signoff-12) and +8.7 ps at 1 GHz (signoff-13), on paths of the base. Flat timing of the chip
+reads hold inside a block 4 to 6 ps worse than the block alone, where the top's extraction and clock arrivals differ
+from the block's own, so the margin keeps the block's paths at or above 0 ps there. The flow repairs hold to 10 ps at
+both corners in every mode. On the release 1.2 bases that costs 2,236 hold buffers and delay cells, 170.9 um2 (1.25%
+of the cell area) and 0.22 mW (0.3% of the workload power) at 850 MHz, and 2,318 cells, 175.3 um2 and 0.25 mW at
+1 GHz (``make hold-cost`` on pnr-19 and pnr-20). The ECO adds no cell.
 
 Releases, spare cells and the metal-only ECO
 --------------------------------------------
@@ -35,7 +38,8 @@ Release 1.2 is a new base for both grades. It carries 960 spare cells in 60 clus
 late functional change can be made in the metal masks alone. Release 1.3 is the first such change, the ECO
 ``force_raw``, which adds ``CTRL[1]`` (``FORCE_RAW``, see the interface specification, section Raw payloads) to both
 grades' release 1.2 layouts. Its base layers are those of release 1.2, cell for cell and place for place, fill
-included, and only the wiring of 36 nets differs. Integrate the release 1.3 views of the grade that you use.
+included, and only the wiring of 36 nets (37 at 1 GHz) differs. Integrate the release 1.3 views of the grade that
+you use.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +65,7 @@ included, and only the wiring of 36 nets differs. Integrate the release 1.3 view
      - release 1.2 base with the ECO ``force_raw`` in metal
      - ``make handoff GRADE=1g ECO=force_raw``, ``build/1g/eco/force_raw/handoff``
 
-Each set holds the views of the next section, and each set of a base also holds ``spare_cells.txt``.
+Each set holds the views of the next section and ``spare_cells.txt``.
 
 Spare cells
 ~~~~~~~~~~~
@@ -78,21 +82,23 @@ others low. The gates are ``dont_touch``, and the flops are not, because the clo
 ``dont_touch`` flop. A spare flop's clock pin is tied low, so that it loads no clock tree and draws no clock power.
 Unused spare flops are in no scan chain. Every spare is placed as FIXED in the final DEF.
 
-``spare_cells.txt`` lists every spare with its master, the lower-left corner of its place, its cluster, and the
-stagger group and clock leaf net of the nearest chained flop. A flop put to use there must join a chain of that
-group, next to a flop on that clock leaf, so that the chain keeps its group and its hold margin. A spare counts as
-used once it drives a pin or port or, for a flop, once its clock pin leaves the tie. The floorplan check, the targets
-check and the scan shift simulation then count it as any other cell or flop, and a used flop outside a chain fails
-them.
+``spare_cells.txt`` lists every spare with its master, the lower-left corner of its place, its cluster, the stagger
+group and clock leaf net of the nearest chained flop, and whether it is free or used. The list of release 1.2 has
+every spare free, and that of release 1.3 marks the 15 spares of the ECO as used. A flop put to use there must join a
+chain of that group, next to a flop on that clock leaf, so that the chain keeps its group and its hold margin. A spare
+counts as used once it drives a pin or port or, for a flop, once its clock pin leaves the tie. The floorplan check,
+the targets check and the scan shift simulation then count it as any other cell or flop, and a used flop outside a
+chain fails them.
 
 The ECO force_raw
 ~~~~~~~~~~~~~~~~~
 
 The ECO is a scripted stage on each grade's base final database (``make ECO=force_raw eco-force-raw``). It
 synthesizes the patched RTL, compares the changed registers' fan-in cones with the base netlist, and builds the
-difference from 15 spares near the logic that they join. It then routes the 36 touched nets again, writes the final
-views with the base's final stage, and proves the final netlist against the patched RTL's netlist on random
-patterns before the sign-off's own equivalence check.
+difference from 15 spares near the logic that they join. It then routes the 36 nets whose pins changed again,
+writes the final views with the base's final stage, compares the final netlist with the patched RTL's netlist on
+random patterns ahead of the sign-off's own equivalence check, and shifts every chain of the changed layout in the
+scan shift simulation, since both comparisons hold ``scan_en`` at 0.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +116,9 @@ patterns before the sign-off's own equivalence check.
    * - one ``BUFx4``
      - drives the lanes that lie more than 40 um from the flop
 
-No cell was added, removed or moved, fill included. The new flop follows a flop on its own clock leaf in chain 12,
+No cell was added, removed or moved, fill included. Where a net that the ECO rectifies also feeds a scan link
+through a hold buffer, the buffer stays on the old net, so that shift never passes through the change. The 1 GHz
+ECO keeps two such links, in lanes 0 and 3. The new flop follows a flop on its own clock leaf in chain 12,
 which grows from 1,297 to 1,298 flops, and the hand-off chain file of release 1.3 carries it. The mask layers that
 differ between the release 1.2 and release 1.3 GDS of each grade are listed in ``mask_layers.txt`` of the ECO's
 layout folder: M1 to M7 and V1 to V6, where the spares' pins are reached and the touched nets run. Every base layer
@@ -411,10 +419,10 @@ these rules.
 Port budgets and timing exceptions
 ----------------------------------
 
-Every data port is registered next to its pin. Each budget counts from the mean clock arrival at the block's registers,
-and the port registers lie within 17.2 ps of that mean (signoff-03). In the mode SDC files, each port delay names a
-``-reference_pin``, the clock pin of the register nearest the mean arrival at both corners, which stands for that
-mean. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving every input and 4 fF on every output.
+Every data port is registered next to its pin. Each budget counts from the mean clock arrival at the block's
+registers, and the port registers lie within 17.2 ps of that mean (signoff-03). In the mode SDC files, each port delay
+names a ``-reference_pin``, the clock pin of the register nearest the mean arrival at both corners, which stands for
+that mean. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving every input and 4 fF on every output.
 
 .. list-table::
    :header-rows: 1
@@ -487,12 +495,11 @@ every delay.
 Timing models
 -------------
 
-Each model is written from the final layout and its parasitics with the functional constraints, in a session with
-that corner alone, and without input drivers. A model written with several corners loaded would give the fast view
-the slow clock-to-output, and a driver on the clock port would be counted into every arc, where your tree drives
-that port. Setup and hold arcs count from the clock at the block's ``clk`` and ``ring_clk`` ports, so the hold
-time of an input includes the block's clock latency, up to about 290 ps at SS in layout run pnr-12. The models leave out
-the following.
+Each model is written from the final layout and its parasitics with the functional constraints, in a session with that
+corner alone, and without input drivers. A model written with several corners loaded would give the fast view the slow
+clock-to-output, and a driver on the clock port would be counted into every arc, where your tree drives that port.
+Setup and hold arcs count from the clock at the block's ``clk`` and ``ring_clk`` ports, so the hold time of an input
+includes the block's clock latency, up to about 290 ps at SS in layout run pnr-12. The models leave out the following.
 
 * The bounded paths of the ring crossing, and the false paths to ``scan_out``. The models still give ``scan_out`` a
   clock-to-output arc, which is false in functional mode.

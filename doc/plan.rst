@@ -591,13 +591,13 @@ would otherwise get a tie cell on each of their 33 inputs a cluster, 1,800 to 2,
      - 60 (54 on the grid, 6 at units)
      - 960, of them 120 flops
      - 129.5 um2
-     - 74,189 cells, 13,664 um2
+     - 74,189 cells, 13,664 um2 (pnr-19)
      - 0.95%
    * - 1 GHz
      - 60 (54 on the grid, 6 at units)
      - 960, of them 120 flops
      - 129.5 um2
-     - 74,258 cells, 13,701 um2
+     - 74,258 cells, 13,701 um2 (pnr-20)
      - 0.95%
 
 An unused spare flop is in no chain. A spare counts as unused while it carries the prefix, drives no pin or port
