@@ -223,8 +223,8 @@ of release 1.0. The status column names the run that gave each result.
        ``[frozen]`` table and the ECO's own targets.
      - ``make signoff`` from a clean checkout of release 1.3, which signs off the base and the ECO of both
        grades, and CI on the base
-     - passes: ``make signoff`` of both grades from a clean checkout of release 1.3 (signoff-14 and
-       signoff-15), and CI on the base
+     - passes: ``make signoff`` of both grades from a clean checkout of release 1.3 (signoff-14 to
+       signoff-17), and CI on the base
    * - E2
      - About 110 spare ``SDFHx1`` lie below no stagger gate, so the stitching script stops on them, its
        scan-enable check counts their tied enable pins as missing, and the floorplan check counts them as

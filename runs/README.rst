@@ -327,6 +327,30 @@ setting. A record covers each run that decided something.
      - 74,258
      - 65.8%
      - 2,013, 2,141, 2,161, and 30 at the ring inputs
+   * - pnr-21
+     - 2026-12-24
+     - 61,623
+     - final views
+     - +192 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - 0 (17 edges)
+     - 0
+     - 74,189
+     - 65.6%
+     - 1,899, 2,094, 2,128, and 34 at the ring inputs
+   * - pnr-22 (1 GHz)
+     - 2026-12-24
+     - 61,633
+     - final views
+     - +44.9 (sign-off)
+     - 0
+     - +8.7 (sign-off)
+     - 0 (97 edges)
+     - 0
+     - 74,258
+     - 65.8%
+     - 2,013, 2,141, 2,161, and 30 at the ring inputs
 
 What each run changed:
 
@@ -385,8 +409,13 @@ What each run changed:
   in a fresh clone of commit 0bdb51a. Sign-off runs signoff-10 and signoff-11 passed them with the release bars
   (`signoff-10`_).
 - eco-01: the first run of the metal-only ECO ``force_raw`` on both grades' spare bases (`eco-01-force-raw`_).
-- eco-02 and eco-03: the ECO ``force_raw`` on pnr-19 and pnr-20 in the same clone, judged by signoff-12 and
-  signoff-13 (`signoff-12`_).
+- eco-02 and eco-03: the ECO ``force_raw`` on pnr-19 and pnr-20, rebuilt with the recorded digests in the same
+  checkout, judged by signoff-12 and signoff-13 (`signoff-12`_). The first eco-03 broke two scan links through hold
+  buffers and failed the scan shift simulation; eco-03 is the build after the stage's fix, and eco-02 came out bit
+  for bit the same.
+- pnr-21, pnr-22, eco-04 and eco-05: ``make pnr-final`` and the ECO stage of both grades, one after the other, in a
+  fresh clone of the release 1.3 commit a46615d, with the digests of pnr-19, pnr-20, eco-02 and eco-03. Sign-off
+  runs signoff-14 to signoff-17 judged them with the release bars (`signoff-14`_).
 
 .. _pnr-01-scan-enable-and-budgets: pnr-01-scan-enable-and-budgets.rst
 .. _pnr-02-macro-clock-load: pnr-02-macro-clock-load.rst
@@ -408,6 +437,7 @@ What each run changed:
 .. _signoff-09: signoff-09.rst
 .. _signoff-10: signoff-10.rst
 .. _signoff-12: signoff-12.rst
+.. _signoff-14: signoff-14.rst
 .. _eco-01-force-raw: eco-01-force-raw.rst
 
 Time of each stage
