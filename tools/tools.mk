@@ -42,7 +42,7 @@ EQCHECK_WALL_S ?= 3600
 
 .PHONY: eqcheck equivalence
 equivalence: eqcheck
-eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(DESIGN_JSON)
 	$(PYTHON) tools/eqcheck.py --design $(DESIGN_JSON) --netlist $(EQUIV_NETLIST) --stages $(SYNTH_STAGES) \
 	    --libraries $(SYNTH_REPORTS)/libraries.txt \
 	    --work $(BUILD)/eqcheck --wall $(EQCHECK_WALL_S)
