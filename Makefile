@@ -242,7 +242,7 @@ $(DESIGN_JSON): $(GRADE_DESIGN_JSON) scripts/eco_design.py $(ECO_COPY)
 	    --folders $(ECO_SOURCE_FOLDERS) --out $@
 
 # Targets that read the design file or the RTL
-lint sim xcheck eqcheck signoff-early signoff-ci $(MODE_POWER_VCD): $(DESIGN_JSON)
+lint sim xcheck signoff-early signoff-ci $(MODE_POWER_VCD): $(DESIGN_JSON)
 
 # Build the base, where it is missing, in a make of the base's own
 ECO_BASE_FILES := $(ECO_BASE_NETLIST) $(ECO_BASE_CHAINS) $(ECO_BASE_SPARES) \
