@@ -12,4 +12,7 @@ scan_simulator = poppy sim --top tb_scan_shift --timescale 1ns/1ps -nospecify --
 # The test-mode power run has two tops, the bench and the module that dumps the activity window.
 power_simulator = poppy sim --timescale 1ns/1ps -nospecify --seed 1 \
     --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(abspath $(1))
+# The FORCE_RAW bench on the ECO's netlists runs from X as well, with the seed of the sign-off's netlist runs.
+force_raw_simulator = poppy sim --top tb_force_raw --timescale 1ns/1ps -nospecify --seed 1 \
+    --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(abspath $(1))
 # ---------------------------------------------------------------------------

@@ -47,8 +47,17 @@ set_keep_registers
 set_thread_count 4
 
 # Gate the clocks of registers that share an enable of four bits or more, in place of a hold multiplexer each
-# The flow ties each gate's test enable to scan_en once the scan flops are in.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+# The flow ties each gate's test enable to scan_en once the scan flops are in. A grade's settings may lower the
+# least set (SYNTH_GATE_MIN_BITS) and raise the most registers behind one gate (SYNTH_GATE_MAX_BITS), for which
+# the tree builder then puts buffers below the gate.
+set gating_options [list -cells ICGx1_ASAP7_75t_R -min_bits 4]
+if {[info exists ::env(SYNTH_GATE_MIN_BITS)] && $::env(SYNTH_GATE_MIN_BITS) ne ""} {
+    lset gating_options 3 $::env(SYNTH_GATE_MIN_BITS)
+}
+if {[info exists ::env(SYNTH_GATE_MAX_BITS)] && $::env(SYNTH_GATE_MAX_BITS) ne ""} {
+    lappend gating_options -max_bits $::env(SYNTH_GATE_MAX_BITS)
+}
+set_clock_gating {*}$gating_options
 
 # Read the RTL with the include folders and defines of the design
 set options {}

@@ -26,7 +26,7 @@ SYNTH_STAGES := $(SYNTH_DIR)/stages
 SYNTH_REPORTS := $(SYNTH_DIR)/reports
 export GATESYN_CACHE ?= $(abspath build/cache/liberty)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(DESIGN_JSON)
+$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(DESIGN_JSON) $(GRADE_FLOW)
 	@test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files"; exit 1; }
 	@mkdir -p $(SYNTH_DIR) $(GATESYN_CACHE)
 	rm -rf $(SYNTH_STAGES)
@@ -54,3 +54,22 @@ eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(DESIGN_JSON)
 .PHONY: sim
 sim:
 	$(PYTHON) tools/sim.py --design $(DESIGN_JSON) --config $(SIGNOFF_CONFIG) --work $(BUILD)/sim
+
+# ---------------------------------------------------------------------------
+# Workload power of a layout stage
+# Poppy runs the locked bench's workload case on the RTL and dumps the top's ports. laypnr plays them through the
+# netlist of a saved stage (POWER_STAGE, with the routed layout's SPEF from 7_eco on) at the typical corner, and
+# reports the power of macros, clock gates, clock buffers, registers and the rest, for judging layout trials.
+WORKLOAD_VCD := $(BUILD)/power/workload.vcd
+POWER_STAGE ?= 5_cts
+
+.PHONY: pnr-power
+$(WORKLOAD_VCD): $(RTL_FILES) $(DESIGN_JSON) $(wildcard tb/*.sv) tools/workload_vcd.py
+	$(PYTHON) tools/workload_vcd.py --design $(DESIGN_JSON) --config $(SIGNOFF_CONFIG) --work $(dir $@) \
+	    --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+pnr-power: $(WORKLOAD_VCD) $(PNR_RESULTS)/$(POWER_STAGE).odb
+	PNR_CORNERS=typical POWER_STAGE=$(POWER_STAGE) POWER_VCD=$(WORKLOAD_VCD) POWER_SCOPE=tb_eremurus_txc/dut \
+	    POWER_SPEF=$(if $(filter 7_% 8_%,$(POWER_STAGE)),$(PNR_LAYOUT)/eremurus_txc.spef) \
+	    $(call pnr_script,tools/power_trial.tcl,$(PNR_LOGS)/power_$(POWER_STAGE).log) > /dev/null
+	grep '^power' $(PNR_LOGS)/power_$(POWER_STAGE).log
