@@ -15,6 +15,7 @@ ifeq ($(GRADE),850)
 DESIGN_JSON := design.json
 SIGNOFF_CONFIG := signoff/eremurus_txc.toml
 BUILD := build
+GRADE_FLOW := flow/grade_850.mk
 else ifeq ($(GRADE),1g)
 DESIGN_JSON := design_1g.json
 SIGNOFF_CONFIG := signoff/eremurus_txc_1g.toml
@@ -76,7 +77,7 @@ RTL_DEFINES := $(call design_list,defines)
 
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 
-# The grade's own layout settings come ahead of the flow's defaults
+# The grade's own synthesis and layout settings come ahead of the flow's defaults
 ifdef GRADE_FLOW
 include $(GRADE_FLOW)
 endif

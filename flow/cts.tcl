@@ -71,7 +71,12 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # Build the trees of the four groups and the ring clock
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW)
+# A grade may give the tree a slew aim at the registers (CTS_MAX_SLEW, ps) in place of the libraries' pace.
+set tree_options [list -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW)]
+if {$::env(CTS_MAX_SLEW) ne ""} {
+  lappend tree_options -max_slew $::env(CTS_MAX_SLEW)
+}
+clock_tree_synthesis {*}$tree_options
 estimate_parasitics -placement
 
 # Hang each macro clock pin on the tree net of its own group that leads the group's registers by the

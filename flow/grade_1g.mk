@@ -1,7 +1,21 @@
-# Layout settings of the 1 GHz speed grade, ahead of the flow's defaults
+# Synthesis and layout settings of the 1 GHz speed grade, ahead of the flow's defaults
 
 # Setup repair, and hold repair where it takes setup slack, keep 25 ps of setup in hand. At 1 GHz the hold
 # padding of the out_tready input otherwise went onto the shared trunk, ahead of the clock-gate enables, and
 # left that input 4 to 12 ps of setup at sign-off; with the margin the padding moves to the branches that need
 # it and the input keeps 75 ps (runs/pnr-15-one-gigahertz.rst).
 export SETUP_MARGIN ?= 25
+
+# Clock power settings of release 1.4, or those of release 1.3 with CLOCK_POWER_RELEASE=1.3
+# The same measures as at 850 MHz (flow/grade_850.mk): gates of up to 64 registers, and an ungated tree that aims
+# at 55 ps of slew at the slow corner with BUFx2 and BUFx3 among its cells.
+CLOCK_POWER_RELEASE ?= 1.4
+ifeq ($(CLOCK_POWER_RELEASE),1.4)
+export SYNTH_GATE_MAX_BITS ?= 64
+export SYNTH_GATE_MIN_BITS ?= 2
+export CTS_MAX_SLEW ?= 55
+export CTS_BUFFERS ?= BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+    BUFx16f_ASAP7_75t_R
+else ifneq ($(CLOCK_POWER_RELEASE),1.3)
+$(error CLOCK_POWER_RELEASE=$(CLOCK_POWER_RELEASE) is not a release's clock power setting: use 1.4 or 1.3)
+endif

@@ -16,6 +16,8 @@ set corner_files {
         SIMPLE_{VT}VT_SS_nldm_211120.lib.gz SEQ_{VT}VT_SS_nldm_220123.lib}
   fast {AO_{VT}VT_FF_nldm_211120.lib.gz INVBUF_{VT}VT_FF_nldm_220122.lib.gz OA_{VT}VT_FF_nldm_211120.lib.gz
         SIMPLE_{VT}VT_FF_nldm_211120.lib.gz SEQ_{VT}VT_FF_nldm_220123.lib}
+  typical {AO_{VT}VT_TT_nldm_211120.lib.gz INVBUF_{VT}VT_TT_nldm_220122.lib.gz OA_{VT}VT_TT_nldm_211120.lib.gz
+           SIMPLE_{VT}VT_TT_nldm_211120.lib.gz SEQ_{VT}VT_TT_nldm_220123.lib}
 }
 
 # Read the libraries of each corner, macros last

@@ -1,0 +1,17 @@
+# Synthesis and layout settings of the 850 MHz speed grade, ahead of the flow's defaults
+
+# Clock power settings of release 1.4, or those of release 1.3 with CLOCK_POWER_RELEASE=1.3
+# Synthesis puts up to 64 registers of one enable behind one gate, where release 1.3 split them over gates of
+# three to six, and the tree builder hangs buffers below a gate as its load needs. The ungated tree aims at a
+# slew of 55 ps at the slow corner (about 40 ps at the typical one, against the 60 ps limit) and may use BUFx2
+# and BUFx3, so that it needs fewer and smaller buffers (runs/power-02-gate-merging.rst).
+CLOCK_POWER_RELEASE ?= 1.4
+ifeq ($(CLOCK_POWER_RELEASE),1.4)
+export SYNTH_GATE_MAX_BITS ?= 64
+export SYNTH_GATE_MIN_BITS ?= 2
+export CTS_MAX_SLEW ?= 55
+export CTS_BUFFERS ?= BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+    BUFx16f_ASAP7_75t_R
+else ifneq ($(CLOCK_POWER_RELEASE),1.3)
+$(error CLOCK_POWER_RELEASE=$(CLOCK_POWER_RELEASE) is not a release's clock power setting: use 1.4 or 1.3)
+endif
