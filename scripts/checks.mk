@@ -137,3 +137,4 @@ hold-cost-bad: $(PNR_LAYOUT)/eremurus_txc.def
 	else \
 	  echo "hold-cost: the power table without total_w failed, as expected"; \
 	fi
+include scripts/clock_power.mk
