@@ -29,14 +29,16 @@ FORCE_RAW_LIBERTY = $(SYNTH_REPORTS)/libraries.txt $(foreach macro,fakeram7_128x
 eco_cones = $(PYTHON) scripts/eco_cones.py $(1) --liberty $(FORCE_RAW_LIBERTY) --hold scan_en=0 test_mode=0
 
 .PHONY: eco-force-raw eco-force-raw-cones eco-force-raw-plan eco-force-raw-route eco-force-raw-timing \
-    eco-force-raw-final eco-force-raw-verify eco-force-raw-masks eco-force-raw-bad
+    eco-force-raw-final eco-force-raw-verify eco-force-raw-masks eco-force-raw-bench eco-force-raw-bad \
+    eco-force-raw-bench-bad
 
 # Shift the changed layout's chains too, since the comparisons and the equivalence check hold scan_en low
 eco-force-raw: eco-force-raw-cones eco-force-raw-final eco-force-raw-timing eco-force-raw-verify eco-force-raw-masks \
     $(if $(ECO),scan-sim-final)
 
 # The ECO's sign-off runs these first
-ECO_STAGE_CHECKS := eco-force-raw-cones eco-force-raw-timing eco-force-raw-verify eco-force-raw-masks scan-sim-final
+ECO_STAGE_CHECKS := eco-force-raw-cones eco-force-raw-timing eco-force-raw-verify eco-force-raw-masks scan-sim-final \
+    eco-force-raw-bench
 eco-force-raw-cones: $(FORCE_RAW_PNR)/cones.txt
 eco-force-raw-plan: $(FORCE_RAW_PNR)/plan.tcl
 eco-force-raw-route: $(FORCE_RAW_PNR)/9_force_raw.odb
@@ -106,6 +108,24 @@ $(FORCE_RAW_LAYOUT)/mask_layers.txt: $(FORCE_RAW_GDS) $(FORCE_RAW_BASE)/$(TOP).g
 	$(PYTHON_EXE) scripts/mask_compare.py --base $(FORCE_RAW_BASE)/$(TOP).gds --changed $(FORCE_RAW_GDS) \
 	    --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --out $@
 	cat $@
+
+# Run the FORCE_RAW bench on the patched RTL's netlist and on the ECO's final one
+# Each run starts from an empty folder, because the simulator's images of the two netlists take about 400 MB.
+FORCE_RAW_BENCH := $(FORCE_RAW_BUILD)/netlist_bench
+force_raw_bench = rm -rf $(FORCE_RAW_BENCH)/$(1) && $(PYTHON) scripts/force_raw_bench.py --design $(DESIGN_JSON) \
+    --config $(SIGNOFF_CONFIG) --cache $(FORCE_RAW_BENCH) --work $(FORCE_RAW_BENCH)/$(1) \
+    --simulator "$(call force_raw_simulator,$(FORCE_RAW_BENCH)/$(1)/simulator)"
+
+eco-force-raw-bench: $(FORCE_RAW_SYNTH) $(FORCE_RAW_DEF) $(DESIGN_JSON)
+	$(call force_raw_bench,runs) --netlist synth=$(FORCE_RAW_SYNTH) --netlist final=$(FORCE_RAW_LAYOUT)/$(TOP).v \
+	    --summary $(FORCE_RAW_BENCH)/summary.txt
+
+# Tie the D pin of the spare flop that holds FORCE_RAW low in a copy of the final netlist, which must fail the
+# bit's read-back
+eco-force-raw-bench-bad: $(FORCE_RAW_DEF) $(FORCE_RAW_PNR)/eco_spares.txt $(DESIGN_JSON)
+	$(call force_raw_bench,bad) --netlist final=$(FORCE_RAW_LAYOUT)/$(TOP).v --test force_raw \
+	    --tie-low "$$(awk '$$1 == "force_raw" {print $$3}' $(FORCE_RAW_PNR)/eco_spares.txt):D" \
+	    --expect-failure "CTRL with FORCE_RAW: register 10 reads 00000000"
 
 # Bad inputs: the base's own netlist must fail the comparison with the patched one, and a GDS with a shape
 # added on M3 must show M3 changed

@@ -177,5 +177,52 @@ On the base RTL every run fails, because ``CTRL[1]`` reads 0 after a write of 1 
 raw leave coded. The steps that keep ``FORCE_RAW`` at 0 pass there: the coded half of ``clear`` and
 ``hold_input``, the reset sweep of ``core_reset``, and the refused BIST select of ``readback``.
 
-The mutant check with the extra testbench has not been run, and the extra testbench is not run on netlists.
+The mutant check with the extra testbench has not been run.
 In ``in_traffic`` 18 of the 40 records may take either format, and there only their wholeness is checked.
+
+Netlist runs
+------------
+
+The seven runs of ``tb_force_raw`` also run on both netlists of the change: the netlist that synthesis makes from
+the patched RTL, and the final netlist of the change's routed layout. The change's stage runs them among its own
+checks ahead of the sign-off command, so ``make signoff ECO=force_raw`` fails when any run fails. The netlists run
+in the simulator with the kit's cell models and the project's memory models, without specify blocks, in four
+states from unknown register values, and with ``+period_ns`` of the grade's core clock last. A run passes when
+the simulator exits 0 and the last line of its log is ``BENCH PASS``. You can run them alone for either grade:
+
+.. code-block:: sh
+
+   make eco-force-raw-bench ECO=force_raw
+   make eco-force-raw-bench ECO=force_raw GRADE=1g
+
+The logs go to ``netlist_bench/runs/synth/`` and ``netlist_bench/runs/final/`` in the change's build folder
+(``build/eco/force_raw`` or ``build/1g/eco/force_raw``), and ``netlist_bench/summary.txt`` lists every run on
+each netlist with PASS or FAIL and its time. A failed run stays in the list, and the last line names it with its
+netlist. ``make eco-force-raw-bench-bad ECO=force_raw`` ties low the D pin of the spare flop that holds
+``FORCE_RAW`` in a copy of the final netlist, and passes only if the run ``force_raw`` then fails because ``CTRL``
+reads 0 after a write of 2.
+
+.. list-table:: Runs on the release 1.3 netlists of the change
+   :header-rows: 1
+
+   * - netlist
+     - what was run
+     - result
+   * - synthesized and final, 850 MHz
+     - the 7 runs on each at 1.176 ns
+     - all 14 pass, each in 1 to 6 s, about 45 s in all
+   * - synthesized and final, 1 GHz
+     - the 7 runs on each at 1.0 ns
+     - all 14 pass, each in 1 to 6 s, about 45 s in all
+   * - final of each grade with the D pin of the ``FORCE_RAW`` flop tied low (``spare_11_sdfh_0`` at 850 MHz,
+       ``spare_59_sdfh_1`` at 1 GHz)
+     - ``force_raw``
+     - fails as it must: ``register 10 reads 00000000, expected 00000002``
+   * - final of the 850 MHz base layout of release 1.3, which has no ``FORCE_RAW`` bit
+     - the 7 runs at 1.176 ns
+     - all 7 fail, with the same steps passing and failing as on the base RTL
+
+The two make targets were run with the release 1.3 netlists in place of those of the build folder, and the base
+netlist with ``scripts/force_raw_bench.py`` alone, so the runs have not yet been part of a whole
+``make signoff ECO=force_raw``. The netlists start from unknown values only. The random start values and seeds of
+the sign-off's netlist runs of the locked testbench are not applied here.
