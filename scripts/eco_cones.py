@@ -772,6 +772,24 @@ class Planner:
                     if not (need & ~s) and not (must_one & s & n):
                         forms.append(("and_nand", select, x & ~(s & n) & mask))
                         break
+        if forms:
+            return forms
+
+        # Build the select from two nets of the site's cone with one spare gate, where no net holds it alone
+        cone = [item for item in sorted(self.graph.fan_in([net], self.arguments.select_cone))
+                if item in self.base.values and item != net]
+        for index, first in enumerate(cone):
+            a = self.base.values[first]
+            for second in cone[index + 1:]:
+                b = self.base.values[second]
+                for kind, s in (("NAND2", a & b), ("NOR2", mask & ~(a | b))):
+                    select = ("gate", (kind, (f"net:{first}", f"net:{second}")))
+                    if not (must_zero & x) and not (must_one & ~x & ~n) and not ((must_one & ~x) & ~s) \
+                            and not (must_zero & s & n):
+                        return [("or_and", select, x | (s & n))]
+                    if not (must_one & ~x) and not (must_zero & x & ~n) and not ((must_zero & x) & ~s) \
+                            and not (must_one & s & n):
+                        return [("and_nand", select, x & ~(s & n) & mask)]
         return forms
 
     def site_pool(self, net, form, select, exclude):
@@ -796,7 +814,14 @@ class Planner:
                         add(f"net:{source}", self.base.values.get(source, 0))
                         for other in self.nets_equal(mask ^ self.base.values.get(source, 0), exclude)[:1]:
                             add(f"net:{other}", self.base.values[other])
-        if select:
+        if isinstance(select, tuple):
+            kind, (first, second) = select[1]
+            a = self.base.values[first[4:]]
+            b = self.base.values[second[4:]]
+            add(first, a)
+            add(second, b)
+            add(select, mask & ~(a & b) if kind == "NAND2" else mask & ~(a | b), 1)
+        elif select:
             add(f"net:{select}", self.base.values[select])
             for other in self.nets_equal(mask ^ self.base.values[select], exclude)[:1]:
                 add(f"net:{other}", self.base.values[other])
@@ -860,7 +885,10 @@ class Planner:
             roots += [instance.pins[pin] for pin in ("D",) if pin in instance.pins]
         candidates = sorted(self.graph.fan_in(roots, arguments.cone_limit * 20))
         say(f"{len(candidates)} candidate nets")
+        # Take selects from the nets that both netlists share first, then from the base's own cone nets, since
+        # synthesis of the patched RTL may build the base's decodes anew, so that no shared net holds them
         selects = [net for net in pool_nets if net in self.base.values]
+        selects += [net for net in candidates if net in self.base.values and net not in set(selects)]
         sites = []
         for index, net in enumerate(candidates):
             if index and index % 200 == 0:
@@ -878,6 +906,7 @@ class Planner:
         # Cover the changed registers with the fewest sites, each with its cheapest gates
         new_register = self.plan_new_register(self.shared_pool([arguments.new]))
         best = None
+        uncovered = {}
         for with_inverted in (False, True):
             chosen = []
             remaining = set(self.changed)
@@ -904,12 +933,17 @@ class Planner:
                 remaining -= site["covers"]
                 total += gate_count(circuit[1])
             if remaining:
+                uncovered[with_inverted] = remaining
                 continue
             if with_inverted:
                 total += 1
             if best is None or total < best[0]:
                 best = (total, with_inverted, chosen, new_register[with_inverted])
         if best is None:
+            for with_inverted, remaining in uncovered.items():
+                kind = "with" if with_inverted else "without"
+                say(f"{kind} the inverted bit, {len(remaining)} registers stay uncovered, such as "
+                    f"{', '.join(sorted(remaining)[:4])}")
             fail("no cover of the changed registers by single-net rectifications with spare gates")
         self.write(best, sites)
 
@@ -1005,6 +1039,7 @@ def main():
     command.add_argument("--spare-prefix", default="spare_")
     command.add_argument("--kinds", nargs="+", default=["INV", "NAND2", "NOR2", "AOI22", "OAI22", "XOR2"])
     command.add_argument("--cone-limit", type=int, default=4000)
+    command.add_argument("--select-cone", type=int, default=200, help="nets of a site's cone for a built select")
     command.add_argument("--patterns", type=int, default=16384)
     command.add_argument("--seed", type=int, default=1)
     command.add_argument("--out", required=True)
