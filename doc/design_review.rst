@@ -273,3 +273,61 @@ of release 1.0. The status column names the run that gave each result.
      - the frozen check of each ECO configuration
      - passes: the frozen check of each ECO configuration, 0 changes to the base layers, pins, pin order
        and outline (signoff-12 and signoff-13)
+
+Clock power recovery
+--------------------
+
+The plan's section on the clock power recovery of release 1.4 was reviewed against the requirements, the whole plan
+and the released project's scripts, with its figures recomputed from a clean build's power table, final netlist,
+parasitics and workload activity. Its ids are P1 to P4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - P1
+     - The measure first planned, removing the leaf buffers below the gates, acts on 0.77 mW, because those
+       buffers toggle only while their gate is open (5.8% of cycles). The target needs more than that, and the
+       ungated tree's 9.3 mW is loaded mostly by the clock pins of 2,610 gates and 6,146 ungated registers.
+     - serious
+     - Merge the gates that share an enable into one gate per enable and stagger group, gate the registers with an
+       enable where that pays, and rebuild the ungated tree for its smaller load. The target is 10%.
+     - the sign-off's power figures of each grade before and after, and the run record of the clock network by
+       part
+     - passes: logic and clock 21.02 mW at 850 MHz (24.50 in release 1.3, -14.2%) and 24.87 mW at 1 GHz (29.09,
+       -14.5%), with 1,370 gates for 14,862 registers (signoff-18, signoff-19, ``runs/signoff-18.rst``); the
+       enabled registers without a gate stay, and the record gives why
+   * - P2
+     - The clock gating setting sits in the synthesis script that both grades share, and only the 1 GHz grade has
+       a settings file, so a grade that falls back to release 1.3's tree would still build from the new netlist,
+       with another placement, tree and GDS, which is neither release.
+     - serious
+     - Every release 1.4 setting is selectable by grade, synthesis included, and a grade that falls back builds
+       with release 1.3's digests from the same commit.
+     - the digests of a grade built with release 1.3's settings, and the sign-off of both grades at release 1.4
+     - passes in part: both grades signed off at release 1.4 (signoff-18 to signoff-21); a build with
+       ``CLOCK_POWER_RELEASE=1.3`` has not yet been compared with the release 1.3 digests
+   * - P3
+     - Without its leaf buffer a gated group arrives 11 to 18 ps earlier, which puts about 264 functional and 268
+       shift endpoints under the 6 ps hold goal and 27 under zero at FF, and a ``BUFx4`` above each gate to
+       rebalance them costs about 3.2 mW.
+     - minor
+     - Lost hold is repaired in the data path, never by a buffer above a gate, and those cells count in the power.
+     - the hold figures and the hold cost of each grade's sign-off
+     - passes: hold +8.8 ps at 850 MHz and +8.5 ps at 1 GHz, with 2,137 and 2,107 hold repair cells (0.22 and
+       0.29 mW), all in data paths (signoff-18, signoff-19)
+   * - P4
+     - ``ICGx1`` exceeds 60 ps of slew at TT above about 6.3 fF, about ten groups lie above 6 fF (the largest at
+       11.8 fF, 105 ps at TT), and synthesis, layout repair and the spare clusters allow no other gate size.
+     - minor
+     - A leaf buffer stays below a gate whose load needs it, or the bar is lifted for those cells with a written
+       reason.
+     - the clock slew check at TT
+     - passes: 37.9 ps at 850 MHz and 42.0 ps at 1 GHz at TT, with 1,599 and 1,579 leaf buffers below the gates
+       and the bar on gate sizes kept (signoff-18, signoff-19)

@@ -6,14 +6,14 @@ in ASAP7, with ten SRAM macros inside, a core clock of 850 MHz, a register ring 
 staggered-clock scan in four groups. The 512-bit frame-capture bus of the chip crosses it from the west edge to the
 east edge in two pipeline stages. This guide tells you how to place, supply, clock, time and test the block.
 
-Four releases are signed off; the README gives their commits and runs. Release 1.3 is the one to integrate: the
-release 1.2 base of each grade, with 960 spare cells in its base layers, and the metal-only ECO ``force_raw`` on it
-(section Releases, spare cells and the metal-only ECO). Sign-off runs signoff-12 (850 MHz, layout run eco-02) and
-signoff-13 (1 GHz, eco-03) passed every check of the ECO in all four modes at SS, TT and FF, and signoff-10 and
-signoff-11 every check of the bases (pnr-19, pnr-20). A figure in this guide names its run. Where a section gives
-none, its figure comes from release 1.0: sign-off run signoff-03 on layout run pnr-12, whose DEF and GDS pnr-13 and
-pnr-14 reproduced and signoff-04 and signoff-05 judged with the same figures. Those sections hold for the later
-releases too, unless a later section names another figure.
+Five releases are signed off; the README gives their commits and runs. Release 1.4 is the one to integrate: a new
+base of each grade that draws about 14% less logic and clock power than release 1.3, with the metal-only ECO
+``force_raw`` made again on it (sections Releases, spare cells and the metal-only ECO, and Clock insertion delay).
+Sign-off runs signoff-22 to signoff-25 passed every check of both bases and both ECOs with the release bars, in all
+four modes at SS, TT and FF, from a clean checkout of the release 1.4 commit. A figure in this guide names its run.
+Where a section gives none, its figure comes from release 1.0: sign-off run signoff-03 on layout run pnr-12, whose
+DEF and GDS pnr-13 and pnr-14 reproduced and signoff-04 and signoff-05 judged with the same figures. Those sections
+hold for the later releases too, unless a later section names another figure.
 
 Speed grades and hold margin
 ----------------------------
@@ -38,8 +38,13 @@ Release 1.2 is a new base for both grades. It carries 960 spare cells in 60 clus
 late functional change can be made in the metal masks alone. Release 1.3 is the first such change, the ECO
 ``force_raw``, which adds ``CTRL[1]`` (``FORCE_RAW``, see the interface specification, section Raw payloads) to both
 grades' release 1.2 layouts. Its base layers are those of release 1.2, cell for cell and place for place, fill
-included, and only the wiring of 36 nets (37 at 1 GHz) differs. Integrate the release 1.3 views of the grade that
-you use.
+included, and only the wiring of 36 nets (37 at 1 GHz) differs.
+
+Release 1.4 is again a new set of base layers for both grades, from the same RTL, outline, pins, floorplan, grid and
+spare clusters, with clock gates of up to 64 registers and a smaller ungated clock tree. It is a new revision of the
+block, not a metal change of release 1.3: every mask differs. The ECO ``force_raw`` is made again on each release
+1.4 base by the same stage and patches, so the function and the registers are those of release 1.3. Integrate the
+release 1.4 ECO views of the grade that you use. The views of release 1.3 build from its commit a46615d.
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +69,26 @@ you use.
      - 1 GHz
      - release 1.2 base with the ECO ``force_raw`` in metal
      - ``make handoff GRADE=1g ECO=force_raw``, ``build/1g/eco/force_raw/handoff``
+   * - 1.4
+     - 850 MHz
+     - new base with merged clock gates
+     - ``make handoff``, ``build/handoff``
+   * - 1.4
+     - 1 GHz
+     - new base with merged clock gates
+     - ``make handoff GRADE=1g``, ``build/1g/handoff``
+   * - 1.4
+     - 850 MHz
+     - release 1.4 base with the ECO ``force_raw`` in metal
+     - ``make handoff ECO=force_raw``, ``build/eco/force_raw/handoff``
+   * - 1.4
+     - 1 GHz
+     - release 1.4 base with the ECO ``force_raw`` in metal
+     - ``make handoff GRADE=1g ECO=force_raw``, ``build/1g/eco/force_raw/handoff``
 
-Each set holds the views of the next section and ``spare_cells.txt``.
+Each set holds the views of the next section and ``spare_cells.txt``, and builds from its release's commit. The
+release 1.4 commit also builds the release 1.2 bases with ``CLOCK_POWER_RELEASE=1.3`` on make's command line, which
+selects release 1.3's synthesis and clock tree settings.
 
 Spare cells
 ~~~~~~~~~~~
@@ -84,7 +107,8 @@ Unused spare flops are in no scan chain. Every spare is placed as FIXED in the f
 
 ``spare_cells.txt`` lists every spare with its master, the lower-left corner of its place, its cluster, the stagger
 group and clock leaf net of the nearest chained flop, and whether it is free or used. The list of release 1.2 has
-every spare free, and that of release 1.3 marks the 15 spares of the ECO as used. A flop put to use there must join a
+every spare free, that of release 1.3 marks the 15 spares of the ECO as used, and that of release 1.4 the 16 of
+its ECO. A flop put to use there must join a
 chain of that group, next to a flop on that clock leaf, so that the chain keeps its group and its hold margin. A spare
 counts as used once it drives a pin or port or, for a flop, once its clock pin leaves the tie. The floorplan check,
 the targets check and the scan shift simulation then count it as any other cell or flop, and a used flop outside a
@@ -95,7 +119,8 @@ The ECO force_raw
 
 The ECO is a scripted stage on each grade's base final database (``make ECO=force_raw eco-force-raw``). It
 synthesizes the patched RTL, compares the changed registers' fan-in cones with the base netlist, and builds the
-difference from 15 spares near the logic that they join. It then routes the 36 nets whose pins changed again,
+difference from spares near the logic that they join (15 on release 1.2's bases, 16 on release 1.4's). It then
+routes the nets whose pins changed again (36 and 37 in release 1.3, 39 and 38 in release 1.4),
 writes the final views with the base's final stage, compares the final netlist with the patched RTL's netlist on
 random patterns ahead of the sign-off's own equivalence check, and shifts every chain of the changed layout in the
 scan shift simulation, since both comparisons hold ``scan_en`` at 0.
@@ -111,19 +136,21 @@ scan shift simulation, since both comparisons hold ``scan_en`` at 0.
      - write from ``CTRL`` bit 1 and clear by the core reset
    * - a ``NAND2x1`` and an ``INVx2`` in each lane
      - the format choice: a kept block is coded only while ``FORCE_RAW`` is 0
-   * - one each of ``NOR2x1`` and ``XOR2x2``
+   * - one each of ``NOR2x1`` and ``XOR2x2``, and in release 1.4 a ``NAND2x1`` that decodes the ``CTRL`` address
+       from two nets, because the release 1.4 base holds that decode in no single net
      - read-back at ``CTRL[1]``
    * - one ``BUFx4``
      - drives the lanes that lie more than 40 um from the flop
 
 No cell was added, removed or moved, fill included. Where a net that the ECO rectifies also feeds a scan link
 through a hold buffer, the buffer stays on the old net, so that shift never passes through the change. The 1 GHz
-ECO keeps two such links, in lanes 0 and 3. The new flop follows a flop on its own clock leaf in chain 12,
-which grows from 1,297 to 1,298 flops, and the hand-off chain file of release 1.3 carries it. The mask layers that
-differ between the release 1.2 and release 1.3 GDS of each grade are listed in ``mask_layers.txt`` of the ECO's
-layout folder: M1 to M7 and V1 to V6, where the spares' pins are reached and the touched nets run. Every base layer
-below M1 (active, poly, gate and contact layers, implants and wells) is the same, so a 1.3 mask set reuses every
-base mask of 1.2.
+ECO of release 1.3 keeps two such links, in lanes 0 and 3, and the ECOs of release 1.4 none. The new flop follows
+``u_regs.hold_input`` on its own clock leaf in chain 12 of group 3, which grows by one flop, and the hand-off chain
+file of the ECO carries it. The mask layers that differ between a base's GDS and its ECO's are listed in
+``mask_layers.txt`` of the ECO's layout folder: M1 to M7 and V1 to V6 in both releases and grades, where the
+spares' pins are reached and the touched nets run. Every base layer below M1 (active, poly, gate and contact
+layers, implants and wells) is the same, so a 1.3 mask set reuses every base mask of 1.2, and a mask set of the
+release 1.4 ECO every base mask of the release 1.4 base.
 
 Hand-off views
 --------------
@@ -348,9 +375,48 @@ Clocks and modes
      - every register on ``clk``, the ring domain included
 
 In test mode the ring domain is clocked from group 3's clock through a clock mux, so ``ring_clk`` is not used in
-shift or capture. Each clock reaches its registers through the block's own tree. The mean arrival of ``clk`` at the
-registers is 392 ps at SS and 213 ps at FF (signoff-03), and the timing models carry the latency as clock tree path
-arcs, so balance your tree to them.
+shift or capture. Each clock reaches its registers through the block's own tree, and the timing models carry its
+latency as clock tree path arcs, so balance your tree to them.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's tree aims at slower edges with smaller buffers, so its insertion delay differs from release 1.3's.
+Take the figures of the release that you integrate into the chip's clock budget. They are the mean arrival of
+``clk`` at the block's registers from the ``clk`` pin in func mode, from the sign-off of each base; the ECO does not
+change the tree. The ring clock reaches its registers in 180 to 200 ps at SS and about 100 ps at FF in every release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release and grade
+     - SS
+     - TT
+     - FF
+     - run
+   * - 1.3, 850 MHz
+     - 391 ps
+     - 278 ps
+     - 214 ps
+     - signoff-14
+   * - 1.3, 1 GHz
+     - 419 ps
+     - 296 ps
+     - 226 ps
+     - signoff-16
+   * - 1.4, 850 MHz
+     - 425 ps
+     - 294 ps
+     - 221 ps
+     - signoff-18
+   * - 1.4, 1 GHz
+     - 419 ps
+     - 292 ps
+     - 221 ps
+     - signoff-19
+
+The skew over the block's registers is 27 ps at 850 MHz and 31 ps at 1 GHz in release 1.4 (33 and 36 ps in release
+1.3), and the through-bus and stream port registers lie within 18 ps of the mean at every corner.
 
 Changing ``scan_en``
 --------------------

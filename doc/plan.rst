@@ -693,3 +693,108 @@ thin. The worst hold at FF is +8.8 ps in the 850 MHz grade (signoff-07) and +9.1
 gate's skew. Each cluster's HB delay cell pads what is left.
 
 ``make signoff`` builds the base, signs it off, applies the ECO and signs off the ECO, in both grades.
+
+Clock power recovery of release 1.4
+-----------------------------------
+
+Release 1.4 is a new set of base layers for both grades, from the RTL frozen at 6dfa507, in the same outline,
+floorplan, grid and spare clusters. Only settings of synthesis and of the clock tree change, in each grade's
+settings file (``flow/grade_850.mk``, ``flow/grade_1g.mk``). Chip integration takes it as a new revision, not as a
+metal change of release 1.3, and the ECO ``force_raw`` is made again in metal alone on each new base.
+
+Where the power is
+~~~~~~~~~~~~~~~~~~
+
+The workload's logic and clock power is the sign-off's power less its macros. On release 1.3's 850 MHz base it is
+24.5 mW of 68.6 mW, and ``make clock-power`` parts it by the sign-off's power table, the final netlist and the
+typical parasitics (``runs/power-01-clock-network.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part, release 1.3 at 850 MHz
+     - cells
+     - power
+   * - ungated tree of ``clk``, with the macro clock buffers and root gates
+     - 1,218 buffers, 6 to 11 levels
+     - 9.27 mW
+   * - functional clock gates
+     - 2,606 (2,585 on ``clk``)
+     - 0.99 mW
+   * - leaf buffers below the gates, open 5.4% of cycles
+     - 2,491
+     - 0.77 mW
+   * - ungated registers
+     - 6,146
+     - 7.54 mW
+   * - registers behind gates
+     - 14,831
+     - 1.58 mW
+   * - the rest of the logic
+     - about 50,000
+     - 4.36 mW
+
+The ungated tree loads every cycle. Its 12.4 pF is the clock pins of the gates (5.67 pF), of the ungated registers
+(2.87 pF), the tree's own buffer inputs (1.33 pF) and 2.50 pF of wire. Synthesis split the registers of 1,297 enables
+over 2,606 gates of three to six, so one gate per enable and stagger group takes 1,291 gate pins (2.83 pF) off that
+load. Of the 2,138 ungated registers with an enable, synthesis left about 1,200 bits in sets too small to gate and 257
+behind late or untimed enables. The coders' valid bits (1,024) are the largest part, because each bit has a write
+decode of its own, and synthesis gates such bits behind one shared gate only when it prices power. 4,008 ungated
+registers (5.4 mW) load every cycle by function: the coders' state, the two through-bus stages and the lanes'
+pipelines. Gating them needs the RTL, so they are left to a later revision with these figures.
+
+The measures
+~~~~~~~~~~~~
+
+#. Synthesis puts up to 64 registers of one enable behind one gate (``-max_bits 64``) and gates sets from two bits
+   (``-min_bits 2``). That gives 1,370 gates for 14,862 registers, about one gate per enable and stagger group.
+#. The tree builder hangs buffers below a gate as its load needs. ``ICGx1`` stays the only gate size, so a gate
+   of more than about 13 registers drives them through leaf buffers, which toggle only while the gate is open.
+#. The ungated tree aims at a slew of 55 ps at the slow corner and may use ``BUFx2`` and ``BUFx3``, so that its
+   smaller load takes fewer and smaller buffers on fewer levels. Sign-off reads 38 ps at TT at 850 MHz and 42 ps
+   at 1 GHz (signoff-18 and signoff-19), against the 60 ps limit.
+#. Hold that a branch loses is repaired in the data path by the flow's hold repair, which never buffers a clock
+   net, and those cells count in the power and in ``make hold-cost``.
+
+The stagger structure stays as it is: the four root gates, the test clock mux, and the macro clock pins taken off
+the register tree and hung early. The spare clusters stand where the same rule puts them on the new placement.
+The trials (``runs/power-02-gate-merging.rst``) judged each step at the clock tree stage by the flow's own power
+report on the workload's activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at 850 MHz, flow's report
+     - release 1.3 (pnr-19)
+     - release 1.4 (pnr-23)
+   * - functional gates
+     - 2,606
+     - 1,370
+   * - clock buffers, of them leaf buffers
+     - 3,737, 3,384
+     - 2,539, 2,150
+   * - tree levels
+     - 11
+     - 10
+   * - tree latency at SS
+     - 405 to 426 ps
+     - 434 to 459 ps
+   * - logic and clock, routed, typical corner
+     - 22.02 mW
+     - 18.72 mW
+
+The tree's latency grows by about 30 ps with the larger slew, and the port budgets, which count from the mean clock
+arrival at the registers, follow it. ``doc/integration.rst`` gives the new insertion delay for the chip's clock
+budget.
+
+Targets and fallback
+~~~~~~~~~~~~~~~~~~~~
+
+Logic and clock fall by at least 10% in each grade: to at most 22.0 mW at 850 MHz and 26.2 mW at 1 GHz. Each grade
+keeps its setup slack at SS in func and bist for a later metal-only ECO, at least +50 ps at 850 MHz and +25 ps at
+1 GHz. Every locked limit and goal holds. The sign-off configurations of both grades and of their ECOs carry these
+as goals (``logic_and_clock_power_mw`` and the two setup slacks).
+
+Every setting is selectable by grade. ``CLOCK_POWER_RELEASE=1.3`` on make's command line gives a grade release
+1.3's settings, and its base then builds with release 1.3's digests from the same commit, because unset settings
+leave synthesis and the tree builder as they were.

@@ -3,7 +3,7 @@
 # Clock power settings of release 1.4, or those of release 1.3 with CLOCK_POWER_RELEASE=1.3
 # Synthesis puts up to 64 registers of one enable behind one gate, where release 1.3 split them over gates of
 # three to six, and the tree builder hangs buffers below a gate as its load needs. The ungated tree aims at a
-# slew of 55 ps at the slow corner (about 40 ps at the typical one, against the 60 ps limit) and may use BUFx2
+# slew of 55 ps at the slow corner (38 ps at the typical one in sign-off, against the 60 ps limit) and may use BUFx2
 # and BUFx3, so that it needs fewer and smaller buffers (runs/power-02-gate-merging.rst).
 CLOCK_POWER_RELEASE ?= 1.4
 ifeq ($(CLOCK_POWER_RELEASE),1.4)

@@ -416,6 +416,39 @@ What each run changed:
 - pnr-21, pnr-22, eco-04 and eco-05: ``make pnr-final`` and the ECO stage of both grades, one after the other, in a
   fresh clone of the release 1.3 commit a46615d, with the digests of pnr-19, pnr-20, eco-02 and eco-03. Sign-off
   runs signoff-14 to signoff-17 judged them with the release bars (`signoff-14`_).
+- pnr-e5 to pnr-e10: the trials of release 1.4's clock power recovery, from synthesis to the tree in scratch
+  folders (pnr-e9 and pnr-e10 routed), with gates of up to 32 and 64 registers and the tree's slew aim and small
+  buffers (`power-02-gate-merging`_). pnr-e9 was taken for 850 MHz and pnr-e10 is the same settings at 1 GHz.
+- pnr-23, pnr-24, eco-06 and eco-07: the release 1.4 bases and their ECOs, built in ``build/`` with the grades'
+  settings files, one after the other with 8 threads. pnr-23 has the DEF and GDS of pnr-e9. Sign-off runs
+  signoff-18 to signoff-21 judged them and wrote the record (`signoff-18`_).
+
+Record rows
+-----------
+
+``runs/signoff.csv`` holds the figures that the record check compares each configuration with. Its rows were
+written with ``--record`` by these runs, on the layouts that release 1.4 ships:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - layout
+     - sign-off run
+   * - ``eremurus_txc``
+     - pnr-23, 850 MHz base
+     - signoff-18
+   * - ``eremurus_txc_1g``
+     - pnr-24, 1 GHz base
+     - signoff-19
+   * - ``eremurus_txc_force_raw``
+     - eco-06, 850 MHz ECO on pnr-23
+     - signoff-20
+   * - ``eremurus_txc_1g_force_raw``
+     - eco-07, 1 GHz ECO on pnr-24
+     - signoff-21
+
+Until release 1.4 the bases' rows were those of pnr-17 and pnr-15, and the ECOs' those of signoff-12 and signoff-13.
 
 .. _pnr-01-scan-enable-and-budgets: pnr-01-scan-enable-and-budgets.rst
 .. _pnr-02-macro-clock-load: pnr-02-macro-clock-load.rst
@@ -438,6 +471,8 @@ What each run changed:
 .. _signoff-10: signoff-10.rst
 .. _signoff-12: signoff-12.rst
 .. _signoff-14: signoff-14.rst
+.. _signoff-18: signoff-18.rst
+.. _power-02-gate-merging: power-02-gate-merging.rst
 .. _eco-01-force-raw: eco-01-force-raw.rst
 
 Time of each stage

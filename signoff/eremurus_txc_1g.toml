@@ -44,3 +44,18 @@ model = ["sram/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["sram/fakeregfile_64x64.sv"]
 
+
+# Release 1.4 clock power: logic and clock at most 26.2 mW, 10% under release 1.3's 29.1 mW, with 25 ps of setup
+# kept at the slow corner for a later metal-only ECO
+[[goal]]
+figure = "logic_and_clock_power_mw"
+value = "power_mw - macro_power_mw"
+max = 26.2
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.025
+
+[[goal]]
+figure = "setup_slack_bist_SS_ns"
+min = 0.025
