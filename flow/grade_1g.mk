@@ -16,6 +16,8 @@ export SYNTH_GATE_MIN_BITS ?= 2
 export CTS_MAX_SLEW ?= 55
 export CTS_BUFFERS ?= BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R \
     BUFx16f_ASAP7_75t_R
+# The placer's buffers on the gates' test enables stay within the floorplan check's bound here (SCAN_ENABLE_KEEP_TREE
+# of the 850 MHz grade is not needed), so this grade keeps the layout of its first release 1.4 build.
 else ifneq ($(CLOCK_POWER_RELEASE),1.3)
 $(error CLOCK_POWER_RELEASE=$(CLOCK_POWER_RELEASE) is not a release's clock power setting: use 1.4 or 1.3)
 endif
