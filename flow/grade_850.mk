@@ -13,7 +13,7 @@ export CTS_MAX_SLEW ?= 55
 export CTS_BUFFERS ?= BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R \
     BUFx16f_ASAP7_75t_R
 # With one gate per enable the placer's buffers on the gates' test enables drove up to 62 of them, over the floorplan
-# check's bound of 48, so scan_en stays out of the placer's repair and the stitching builds its whole tree.
+# check's bound of 48, so the stitching takes them off and builds the whole scan enable tree itself.
 export SCAN_ENABLE_KEEP_TREE ?= 1
 else ifneq ($(CLOCK_POWER_RELEASE),1.3)
 $(error CLOCK_POWER_RELEASE=$(CLOCK_POWER_RELEASE) is not a release's clock power setting: use 1.4 or 1.3)

@@ -329,6 +329,34 @@ while {$removed > 0} {
   }
 }
 
+# Take the placer's buffers off scan_en, where a grade asks for it, so that the tree below covers every load
+# The placer buffers the clock gates' test enables by load alone, and on the 850 MHz base of release 1.4 one of its
+# buffers drove 62 of them.
+if {$::env(SCAN_ENABLE_KEEP_TREE) ne ""} {
+  set placer_buffers 0
+  while {1} {
+    set buffers [lmap iterm [$scan_enable getITerms] {
+      expr {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
+    }]
+    if {[llength $buffers] == 0} {
+      break
+    }
+    foreach buffer $buffers {
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $scan_enable
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr placer_buffers
+    }
+  }
+  puts "took $placer_buffers placer buffers off scan_en"
+}
+
 # Fan scan_en out through a buffer tree, clustered by location, level by level
 set fanout $::env(SCAN_ENABLE_FANOUT)
 set tree_buffer [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
