@@ -23,13 +23,13 @@ The block comes in two speed grades from the same RTL, in the same outline and w
 builds the 1 GHz grade's views into ``build/1g/handoff``; its constraints differ only in the core clock period and
 the one-period bounds.
 
-Both grades leave at least 6 ps of hold slack at FF in every mode inside the block. In release 1.3 the worst hold is
-+9.1 ps at 850 MHz (signoff-12) and +8.7 ps at 1 GHz (signoff-13), on paths of the base. Flat timing of the chip
+Both grades leave at least 6 ps of hold slack at FF in every mode inside the block. In release 1.4 the worst hold is
++8.9 ps at 850 MHz (signoff-23) and +8.5 ps at 1 GHz (signoff-21), on paths of the base. Flat timing of the chip
 reads hold inside a block 4 to 6 ps worse than the block alone, where the top's extraction and clock arrivals differ
 from the block's own, so the margin keeps the block's paths at or above 0 ps there. The flow repairs hold to 10 ps at
-both corners in every mode. On the release 1.2 bases that costs 2,236 hold buffers and delay cells, 170.9 um2 (1.25%
-of the cell area) and 0.22 mW (0.3% of the workload power) at 850 MHz, and 2,318 cells, 175.3 um2 and 0.25 mW at
-1 GHz (``make hold-cost`` on pnr-19 and pnr-20). The ECO adds no cell.
+both corners in every mode. On the release 1.4 bases that costs 2,137 hold buffers and delay cells, 165.1 um2 (1.27%
+of the cell area) and 0.22 mW (0.3% of the workload power) at 850 MHz, and 2,107 cells, 159.9 um2 and 0.29 mW at
+1 GHz (``make hold-cost`` on pnr-23 and pnr-24). The ECO adds no cell.
 
 Releases, spare cells and the metal-only ECO
 --------------------------------------------
@@ -277,6 +277,30 @@ these bumps alone.
    * - 1 GHz grade: scan capture at 200 MHz, estimate
      - 53.3 mW, of which the ten macros take 30.0 mW
      - ``make handoff-power GRADE=1g`` on pnr-15
+   * - release 1.4: functional workload, typical corner
+     - 65.1 mW, of which the ten macros take 44.1 mW
+     - signoff-18
+   * - release 1.4: scan shift, one group's window
+     - 53.7 to 58.8 mW, depending on the group
+     - shift-window check on pnr-23
+   * - release 1.4: memory BIST, typical corner
+     - 63.3 mW, of which the ten macros take 44.2 mW
+     - ``make handoff-power`` on pnr-23
+   * - release 1.4: scan capture at 200 MHz, estimate
+     - 52.5 mW, of which the ten macros take 30.0 mW
+     - ``make handoff-power`` on pnr-23
+   * - release 1.4, 1 GHz grade: functional workload
+     - 76.4 mW, of which the ten macros take 51.5 mW
+     - signoff-19
+   * - release 1.4, 1 GHz grade: scan shift, one group's window
+     - 53.8 to 59.1 mW, depending on the group
+     - shift-window check on pnr-24
+   * - release 1.4, 1 GHz grade: memory BIST at 1 GHz
+     - 74.2 mW, of which the ten macros take 51.6 mW
+     - ``make handoff-power GRADE=1g`` on pnr-24
+   * - release 1.4, 1 GHz grade: scan capture at 200 MHz, estimate
+     - 52.7 mW, of which the ten macros take 30.0 mW
+     - ``make handoff-power GRADE=1g`` on pnr-24
 
 Each context table and output buffer counts at its typical Liberty power, about 4.7 mW at 850 MHz, and each block
 buffer at its typical Liberty power plus 0.8 mW, so that no macro counts less than the 3 mW that the specification
@@ -310,6 +334,26 @@ that of one shift edge. No IR map is made for either mode.
      - 2.41% (group 1)
      - 2.22% (group 1)
      - shift-window check on pnr-12
+   * - release 1.4: functional workload
+     - 2.4%
+     - 1.38%
+     - 1.26%
+     - signoff-20
+   * - release 1.4: worst shift window
+     - 3%
+     - 1.52% (group 3)
+     - 1.54% (group 1)
+     - shift-window check on eco-06
+   * - release 1.4, 1 GHz grade: functional workload
+     - 2.4%
+     - 1.54%
+     - 1.46%
+     - signoff-21
+   * - release 1.4, 1 GHz grade: worst shift window
+     - 3%
+     - 1.59% (group 0)
+     - 1.59% (group 3)
+     - shift-window check on eco-07
 
 The functional limit of 2.4% is the specification's 3% at 1.25 times the workload power, since static drop scales
 with current. The worst point of every case but the windows of groups 2 and 3 lies in the stage-1 column of the
@@ -405,10 +449,10 @@ change the tree. The ring clock reaches its registers in 180 to 200 ps at SS and
      - 226 ps
      - signoff-16
    * - 1.4, 850 MHz
-     - 425 ps
-     - 294 ps
-     - 221 ps
-     - signoff-18
+     - 457 ps
+     - 320 ps
+     - 242 ps
+     - signoff-22
    * - 1.4, 1 GHz
      - 419 ps
      - 292 ps

@@ -1,19 +1,19 @@
 name,figure,value
 eremurus_txc,bench_block_cycles,192
-eremurus_txc,cell_area_um2,12999.4
+eremurus_txc,cell_area_um2,13030
 eremurus_txc,core_area_um2,25218.6
 eremurus_txc,die_area_um2,25923.8
 eremurus_txc,excepted_endpoints,460
 eremurus_txc,exceptions,18
-eremurus_txc,hold_slack_ns,0.008788
-eremurus_txc,logic_and_clock_power_mw,21.0203
+eremurus_txc,hold_slack_ns,0.008876
+eremurus_txc,logic_and_clock_power_mw,21.4106
 eremurus_txc,max_delays_ns,1.176
 eremurus_txc,period_ns,1.176
-eremurus_txc,power_mw,65.1465
-eremurus_txc,setup_slack_ns,0.201108
+eremurus_txc,power_mw,65.5368
+eremurus_txc,setup_slack_ns,0.155988
 eremurus_txc,synth_cells,60103
 eremurus_txc,timed_endpoints,178852
-eremurus_txc,wire_length_um,553048
+eremurus_txc,wire_length_um,551832
 eremurus_txc_1g,bench_block_cycles,192
 eremurus_txc_1g,cell_area_um2,13015.7
 eremurus_txc_1g,core_area_um2,25218.6
@@ -45,17 +45,17 @@ eremurus_txc_1g_force_raw,synth_cells,62007
 eremurus_txc_1g_force_raw,timed_endpoints,178860
 eremurus_txc_1g_force_raw,wire_length_um,557516
 eremurus_txc_force_raw,bench_block_cycles,192
-eremurus_txc_force_raw,cell_area_um2,12999.4
+eremurus_txc_force_raw,cell_area_um2,13030
 eremurus_txc_force_raw,core_area_um2,25218.6
 eremurus_txc_force_raw,die_area_um2,25923.8
 eremurus_txc_force_raw,excepted_endpoints,460
 eremurus_txc_force_raw,exceptions,18
-eremurus_txc_force_raw,hold_slack_ns,0.008795
-eremurus_txc_force_raw,logic_and_clock_power_mw,21.0227
+eremurus_txc_force_raw,hold_slack_ns,0.008874
+eremurus_txc_force_raw,logic_and_clock_power_mw,21.413
 eremurus_txc_force_raw,max_delays_ns,1.176
 eremurus_txc_force_raw,period_ns,1.176
-eremurus_txc_force_raw,power_mw,65.1488
-eremurus_txc_force_raw,setup_slack_ns,0.203324
+eremurus_txc_force_raw,power_mw,65.5392
+eremurus_txc_force_raw,setup_slack_ns,0.063945
 eremurus_txc_force_raw,synth_cells,61731
 eremurus_txc_force_raw,timed_endpoints,178860
-eremurus_txc_force_raw,wire_length_um,553415
+eremurus_txc_force_raw,wire_length_um,552212
