@@ -75,6 +75,5 @@ eco-08 (DEF 54d41ae0, GDS fd304ec6; 16 spares, 38 nets) were signed off with ``-
      - 2,086, 155.2 um2, 0.20 mW
      - none added
 
-The ECO's worst setup path runs through its spares. Not run: the clean-checkout ``make signoff`` with the release
-bars of the commit that records these rows, and the picture of the layout in ``doc/layout.png``, which shows
-pnr-25 as built in ``build/`` with the same digests.
+The ECO's worst setup path runs through its spares. ``doc/layout.png`` shows pnr-25. Not run: the clean-checkout
+``make signoff`` with the release bars of the commit that records these rows.
