@@ -4,9 +4,9 @@ ci-01: the 1 GHz stage of CI on its own layout
 Until commit 49cd1b9, ``make ci`` started the 1 GHz grade's stage as a nested make from inside the 850 MHz make.
 The flow's settings are exported with ``?=``, so the nested make kept the 850 MHz values of ``PNR_RESULTS``,
 ``SETUP_MARGIN`` and ``PDN_M6_CORRIDOR_SETBACK``. After ``.ci/run`` in a fresh clone of d2a17f2, ``build/1g`` held
-``synth``, ``eqcheck`` and ``signoff`` but no ``pnr``: the 1 GHz grade's floorplan check, equivalence and early
-sign-off had run on the 850 MHz placement in ``build/pnr``, and the README's statement that CI checks the 1 GHz
-grade's placed layout was untrue.
+the folders of synthesis, equivalence and sign-off but no ``pnr``: the 1 GHz grade's floorplan check, equivalence
+and early sign-off had run on the 850 MHz placement in ``build/pnr``, and the README's statement that CI checks the
+1 GHz grade's placed layout was untrue.
 
 Fix
 ---
