@@ -421,7 +421,15 @@ What each run changed:
   buffers (`power-02-gate-merging`_). pnr-e9 was taken for 850 MHz and pnr-e10 is the same settings at 1 GHz.
 - pnr-23, pnr-24, eco-06 and eco-07: the release 1.4 bases and their ECOs, built in ``build/`` with the grades'
   settings files, one after the other with 8 threads. pnr-23 has the DEF and GDS of pnr-e9. Sign-off runs
-  signoff-18 to signoff-21 judged them and wrote the record (`signoff-18`_).
+  signoff-18 to signoff-21 judged them and wrote the record (`signoff-18`_). pnr-23 and eco-06 are not shipped:
+  a clean-checkout build of commit 286b221 gave the same digests, and its floorplan check then failed pnr-23's
+  test enable tree (`signoff-22`_).
+- pnr-e11 and pnr-e12: the two 850 MHz trials of that fix, from synthesis to the routed layout (pnr-e11) and to the
+  tree (pnr-e12), in scratch folders with 8 threads. pnr-e12 (the stitching takes the placer's buffers off
+  ``scan_en``) was taken (`signoff-22`_).
+- pnr-25 and eco-08: the shipped 850 MHz release 1.4 base and its ECO, built in ``build/`` with the flow of commit
+  63ae931 and 8 threads. pnr-25's DEF after the tree stage has the digest of pnr-e12's. Sign-off runs signoff-22
+  and signoff-23 judged them and wrote their record rows (`signoff-22`_).
 
 Record rows
 -----------
@@ -436,14 +444,14 @@ written with ``--record`` by these runs, on the layouts that release 1.4 ships:
      - layout
      - sign-off run
    * - ``eremurus_txc``
-     - pnr-23, 850 MHz base
-     - signoff-18
+     - pnr-25, 850 MHz base
+     - signoff-22
    * - ``eremurus_txc_1g``
      - pnr-24, 1 GHz base
      - signoff-19
    * - ``eremurus_txc_force_raw``
-     - eco-06, 850 MHz ECO on pnr-23
-     - signoff-20
+     - eco-08, 850 MHz ECO on pnr-25
+     - signoff-23
    * - ``eremurus_txc_1g_force_raw``
      - eco-07, 1 GHz ECO on pnr-24
      - signoff-21
@@ -472,6 +480,7 @@ Until release 1.4 the bases' rows were those of pnr-17 and pnr-15, and the ECOs'
 .. _signoff-12: signoff-12.rst
 .. _signoff-14: signoff-14.rst
 .. _signoff-18: signoff-18.rst
+.. _signoff-22: signoff-22.rst
 .. _power-02-gate-merging: power-02-gate-merging.rst
 .. _eco-01-force-raw: eco-01-force-raw.rst
 

@@ -77,3 +77,38 @@ eco-08 (DEF 54d41ae0, GDS fd304ec6; 16 spares, 38 nets) were signed off with ``-
 
 The ECO's worst setup path runs through its spares. ``doc/layout.png`` shows pnr-25. Not run: the clean-checkout
 ``make signoff`` with the release bars of the commit that records these rows.
+
+The clock tree of pnr-25
+------------------------
+
+The fix changed only the stitching's buffers on ``scan_en``, but the core clock's tree came out larger than pnr-23's.
+The two global placements are identical; after the stitching and detailed placement, 3,507 of the 21,097 registers
+stand elsewhere, by 0.23 um on average and 2.7 um at most (placement-stage DEFs of pnr-e9, whose layout pnr-23
+repeats, and of pnr-e12, whose tree pnr-25 repeats). The tree builder's reports at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - pnr-23
+     - pnr-25
+   * - clock buffers, of them leaf buffers
+     - 2,539, 2,150
+     - 3,055, 2,631
+   * - tree levels
+     - 10
+     - 11
+   * - latency at SS, skew
+     - 434 to 459 ps, 24.6 ps
+     - 466 to 492 ps, 26.2 ps
+   * - leaf buffers of the ungated tree, of them BUFx2 and BUFx3
+     - 905, 445
+     - 1,383, 1,050
+   * - logic and clock, flow's report, routed
+     - 18.72 mW
+     - 19.12 mW
+
+The gates' own buffers are the same in number (1,326 and 1,327). The ungated tree took one more level and about 480
+more small leaf buffers for sink moves of a few hundred nanometres, so its clustering, not the load, decided the
+difference. It costs 0.4 mW, and pnr-25 stays 0.6 mW under the 22.0 mW target at sign-off. Making the tree builder
+less sensitive to such moves was not tried.
