@@ -751,8 +751,8 @@ The measures
 #. The tree builder hangs buffers below a gate as its load needs. ``ICGx1`` stays the only gate size, so a gate
    of more than about 13 registers drives them through leaf buffers, which toggle only while the gate is open.
 #. The ungated tree aims at a slew of 55 ps at the slow corner and may use ``BUFx2`` and ``BUFx3``, so that its
-   smaller load takes fewer and smaller buffers on fewer levels. Sign-off reads 38 ps at TT at 850 MHz and 42 ps
-   at 1 GHz (signoff-18 and signoff-19), against the 60 ps limit.
+   smaller load takes fewer and smaller buffers (on 10 levels in the trials; the shipped 850 MHz tree took 11).
+   Sign-off reads 38 ps at TT at 850 MHz and 42 ps at 1 GHz (signoff-22 and signoff-19), against the 60 ps limit.
 #. Hold that a branch loses is repaired in the data path by the flow's hold repair, which never buffers a clock
    net, and those cells count in the power and in ``make hold-cost``.
 
@@ -766,26 +766,27 @@ report on the workload's activity.
 
    * - figure at 850 MHz, flow's report
      - release 1.3 (pnr-19)
-     - release 1.4 (pnr-23)
+     - release 1.4 (pnr-25)
    * - functional gates
      - 2,606
      - 1,370
    * - clock buffers, of them leaf buffers
      - 3,737, 3,384
-     - 2,539, 2,150
+     - 3,055, 2,631
    * - tree levels
      - 11
-     - 10
+     - 11
    * - tree latency at SS
      - 405 to 426 ps
-     - 434 to 459 ps
+     - 466 to 492 ps
    * - logic and clock, routed, typical corner
      - 22.02 mW
-     - 18.72 mW
+     - 19.12 mW
 
-The tree's latency grows by about 30 ps with the larger slew, and the port budgets, which count from the mean clock
-arrival at the registers, follow it. ``doc/integration.rst`` gives the new insertion delay for the chip's clock
-budget.
+The tree's latency grows by about 60 ps with the larger slew, and the port budgets, which count from the mean clock
+arrival at the registers, follow it. The first 850 MHz build of these settings (pnr-23, not shipped) had 2,539 buffers
+on 10 levels and 434 to 459 ps; ``runs/signoff-22.rst`` compares the two trees. ``doc/integration.rst`` gives the new
+insertion delay for the chip's clock budget.
 
 Targets and fallback
 ~~~~~~~~~~~~~~~~~~~~
