@@ -153,7 +153,8 @@ signoff-ci:
 MAKEFILE_SETTINGS = $(foreach name,$(.VARIABLES),$(if $(filter file,$(origin $(name))),$(name)))
 fresh_make = env $(addprefix -u ,$(filter-out MAKEFILE_SETTINGS fresh_make MAKEFLAGS,$(MAKEFILE_SETTINGS))) $(MAKE)
 
-# The own checks, the hand-off views and the power reports follow the sign-off command, whatever its verdict
+# The own checks, the hand-off views and the power reports follow the sign-off command, whatever its verdict. The
+# base also gets the floorplan and scan check of its placed layout, which an ECO leaves as it is.
 SIGNOFF_ARGS ?=
 ifeq ($(ECO),)
 # Sign off the base, then each ECO on it
@@ -161,8 +162,8 @@ signoff:
 	$(MAKE) signoff-base || status=$$?; $(MAKE) signoff-eco || status=$$?; exit $${status:-0}
 
 signoff-base: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) power-sources
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; $(MAKE) -k own-checks handoff hold-cost clock-power && \
-	    exit $${status:-0}
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
+	    $(MAKE) -k own-checks check-floorplan handoff hold-cost clock-power && exit $${status:-0}
 
 signoff-eco:
 	for eco in $(ECOS); do $(fresh_make) GRADE=$(GRADE) ECO=$$eco signoff-eco || status=$$?; done; exit $${status:-0}

@@ -17,7 +17,12 @@ ECO=force_raw eco-force-raw`` and its 1 GHz twin (eco-06 and eco-07), from the R
 1 GHz, side by side), then ran the own checks, the hand-off, the hold cost and the clock power report on it, and
 ``make signoff-eco`` with the same arguments did the same for each ECO (signoff-20, signoff-21). ``--record``
 wrote the rows of the four configurations in ``runs/signoff.csv``, so the record check had nothing to compare in
-these runs. The release bars were not applied here; the clean-checkout runs signoff-22 to signoff-25 apply them.
+these runs. The release bars were not applied here; the clean-checkout runs signoff-24 to signoff-27 apply them.
+
+pnr-23 and eco-06 are not shipped. The floorplan check, which these runs do not make, failed pnr-23's test enable
+tree in a later clean-checkout build, and the 850 MHz rows were written again by signoff-22 and signoff-23 on pnr-25
+and eco-08 (``runs/signoff-22.rst``). The 1 GHz rows of signoff-19 and signoff-21 stand. The 850 MHz figures below
+are pnr-23's.
 
 .. code-block:: text
 
