@@ -430,6 +430,10 @@ What each run changed:
 - pnr-25 and eco-08: the shipped 850 MHz release 1.4 base and its ECO, built in ``build/`` with the flow of commit
   63ae931 and 8 threads. pnr-25's DEF after the tree stage has the digest of pnr-e12's. Sign-off runs signoff-22
   and signoff-23 judged them and wrote their record rows (`signoff-22`_).
+- pnr-26, pnr-27, eco-09 and eco-10: ``make pnr-final`` and the ECO stage of both grades, one after the other with
+  8 threads, in a fresh clone of the release 1.4 commit 42f187f, with the digests of pnr-25, pnr-24, eco-08 and
+  eco-07; the same clone built both bases with ``CLOCK_POWER_RELEASE=1.3`` with release 1.3's digests. Sign-off runs
+  signoff-24 to signoff-27 judged them with the release bars (`signoff-24`_).
 
 Record rows
 -----------
@@ -481,6 +485,7 @@ Until release 1.4 the bases' rows were those of pnr-17 and pnr-15, and the ECOs'
 .. _signoff-14: signoff-14.rst
 .. _signoff-18: signoff-18.rst
 .. _signoff-22: signoff-22.rst
+.. _signoff-24: signoff-24.rst
 .. _power-02-gate-merging: power-02-gate-merging.rst
 .. _eco-01-force-raw: eco-01-force-raw.rst
 
