@@ -300,8 +300,8 @@ parasitics and workload activity. Its ids are P1 to P4.
        enable where that pays, and rebuild the ungated tree for its smaller load. The target is 10%.
      - the sign-off's power figures of each grade before and after, and the run record of the clock network by
        part
-     - passes: logic and clock 21.41 mW at 850 MHz (24.50 in release 1.3, -12.6%, signoff-22) and 24.87 mW at
-       1 GHz (29.09, -14.5%, signoff-19), with 1,370 gates for 14,862 registers; the enabled registers without a
+     - passes: logic and clock 21.41 mW at 850 MHz (24.50 in release 1.3, -12.6%, signoff-24) and 24.87 mW at
+       1 GHz (29.09, -14.5%, signoff-26), with 1,370 gates for 14,862 registers; the enabled registers without a
        gate stay, and ``runs/power-02-gate-merging.rst`` gives why
    * - P2
      - The clock gating setting sits in the synthesis script that both grades share, and only the 1 GHz grade has
@@ -311,8 +311,9 @@ parasitics and workload activity. Its ids are P1 to P4.
      - Every release 1.4 setting is selectable by grade, synthesis included, and a grade that falls back builds
        with release 1.3's digests from the same commit.
      - the digests of a grade built with release 1.3's settings, and the sign-off of both grades at release 1.4
-     - passes: a clean checkout of 286b221 built both grades with ``CLOCK_POWER_RELEASE=1.3`` with release 1.3's
-       DEF and GDS digests, and both grades passed sign-off at release 1.4 (signoff-19, signoff-21 to signoff-23)
+     - passes: clean checkouts of 286b221 and of the release commit 42f187f built both grades with
+       ``CLOCK_POWER_RELEASE=1.3`` with release 1.3's DEF and GDS digests, and both grades and their ECOs passed
+       sign-off with the release bars at release 1.4 (signoff-24 to signoff-27)
    * - P3
      - Without its leaf buffer a gated group arrives 11 to 18 ps earlier, which puts about 264 functional and 268
        shift endpoints under the 6 ps hold goal and 27 under zero at FF, and a ``BUFx4`` above each gate to
@@ -321,7 +322,7 @@ parasitics and workload activity. Its ids are P1 to P4.
      - Lost hold is repaired in the data path, never by a buffer above a gate, and those cells count in the power.
      - the hold figures and the hold cost of each grade's sign-off
      - passes: hold +8.9 ps at 850 MHz and +8.5 ps at 1 GHz, with 2,086 and 2,107 hold repair cells (0.20 and
-       0.29 mW), all in data paths (signoff-22, signoff-19)
+       0.29 mW), all in data paths (signoff-24, signoff-26)
    * - P4
      - ``ICGx1`` exceeds 60 ps of slew at TT above about 6.3 fF, about ten groups lie above 6 fF (the largest at
        11.8 fF, 105 ps at TT), and synthesis, layout repair and the spare clusters allow no other gate size.
@@ -330,4 +331,4 @@ parasitics and workload activity. Its ids are P1 to P4.
        reason.
      - the clock slew check at TT
      - passes: 37.9 ps at 850 MHz and 42.0 ps at 1 GHz at TT, with 1,602 and 1,579 leaf buffers below the gates
-       and the bar on gate sizes kept (signoff-22, signoff-19)
+       and the bar on gate sizes kept (signoff-24, signoff-26)

@@ -7,13 +7,13 @@ staggered-clock scan in four groups. The 512-bit frame-capture bus of the chip c
 east edge in two pipeline stages. This guide tells you how to place, supply, clock, time and test the block.
 
 Five releases are signed off; the README gives their commits and runs. Release 1.4 is the one to integrate: a new
-base of each grade that draws about 14% less logic and clock power than release 1.3, with the metal-only ECO
-``force_raw`` made again on it (sections Releases, spare cells and the metal-only ECO, and Clock insertion delay).
-Sign-off runs signoff-22 to signoff-25 passed every check of both bases and both ECOs with the release bars, in all
-four modes at SS, TT and FF, from a clean checkout of the release 1.4 commit. A figure in this guide names its run.
-Where a section gives none, its figure comes from release 1.0: sign-off run signoff-03 on layout run pnr-12, whose
-DEF and GDS pnr-13 and pnr-14 reproduced and signoff-04 and signoff-05 judged with the same figures. Those sections
-hold for the later releases too, unless a later section names another figure.
+base of each grade that draws 12.6% (850 MHz) and 14.5% (1 GHz) less logic and clock power than release 1.3, with
+the metal-only ECO ``force_raw`` made again on it (sections Releases, spare cells and the metal-only ECO, and Clock
+insertion delay). Sign-off runs signoff-24 to signoff-27 passed every check of both bases and both ECOs with the
+release bars, in all four modes at SS, TT and FF, from a clean checkout of the release 1.4 commit 42f187f. A figure
+in this guide names its run. Where a section gives none, its figure comes from release 1.0: sign-off run signoff-03
+on layout run pnr-12, whose DEF and GDS pnr-13 and pnr-14 reproduced and signoff-04 and signoff-05 judged with the
+same figures. Those sections hold for the later releases too, unless a later section names another figure.
 
 Speed grades and hold margin
 ----------------------------
@@ -24,12 +24,12 @@ builds the 1 GHz grade's views into ``build/1g/handoff``; its constraints differ
 the one-period bounds.
 
 Both grades leave at least 6 ps of hold slack at FF in every mode inside the block. In release 1.4 the worst hold is
-+8.9 ps at 850 MHz (signoff-23) and +8.5 ps at 1 GHz (signoff-21), on paths of the base. Flat timing of the chip
++8.9 ps at 850 MHz (signoff-25) and +8.5 ps at 1 GHz (signoff-27), on paths of the base. Flat timing of the chip
 reads hold inside a block 4 to 6 ps worse than the block alone, where the top's extraction and clock arrivals differ
 from the block's own, so the margin keeps the block's paths at or above 0 ps there. The flow repairs hold to 10 ps at
-both corners in every mode. On the release 1.4 bases that costs 2,137 hold buffers and delay cells, 165.1 um2 (1.27%
-of the cell area) and 0.22 mW (0.3% of the workload power) at 850 MHz, and 2,107 cells, 159.9 um2 and 0.29 mW at
-1 GHz (``make hold-cost`` on pnr-23 and pnr-24). The ECO adds no cell.
+both corners in every mode. On the release 1.4 bases that costs 2,086 hold buffers and delay cells, 155.2 um2 (1.19%
+of the cell area) and 0.20 mW (0.3% of the workload power) at 850 MHz, and 2,107 cells, 159.9 um2 and 0.29 mW at
+1 GHz (``make hold-cost`` on pnr-26 and pnr-27). The ECO adds no cell.
 
 Releases, spare cells and the metal-only ECO
 --------------------------------------------
@@ -120,7 +120,7 @@ The ECO force_raw
 The ECO is a scripted stage on each grade's base final database (``make ECO=force_raw eco-force-raw``). It
 synthesizes the patched RTL, compares the changed registers' fan-in cones with the base netlist, and builds the
 difference from spares near the logic that they join (15 on release 1.2's bases, 16 on release 1.4's). It then
-routes the nets whose pins changed again (36 and 37 in release 1.3, 39 and 38 in release 1.4),
+routes the nets whose pins changed again (36 and 37 in release 1.3, 38 in each grade in release 1.4),
 writes the final views with the base's final stage, compares the final netlist with the patched RTL's netlist on
 random patterns ahead of the sign-off's own equivalence check, and shifts every chain of the changed layout in the
 scan shift simulation, since both comparisons hold ``scan_en`` at 0.
@@ -278,29 +278,29 @@ these bumps alone.
      - 53.3 mW, of which the ten macros take 30.0 mW
      - ``make handoff-power GRADE=1g`` on pnr-15
    * - release 1.4: functional workload, typical corner
-     - 65.1 mW, of which the ten macros take 44.1 mW
-     - signoff-18
+     - 65.5 mW, of which the ten macros take 44.1 mW
+     - signoff-24
    * - release 1.4: scan shift, one group's window
-     - 53.7 to 58.8 mW, depending on the group
-     - shift-window check on pnr-23
+     - 53.9 to 59.1 mW, depending on the group
+     - shift-window check on pnr-26
    * - release 1.4: memory BIST, typical corner
-     - 63.3 mW, of which the ten macros take 44.2 mW
-     - ``make handoff-power`` on pnr-23
+     - 63.6 mW, of which the ten macros take 44.2 mW
+     - ``make handoff-power`` on pnr-26
    * - release 1.4: scan capture at 200 MHz, estimate
-     - 52.5 mW, of which the ten macros take 30.0 mW
-     - ``make handoff-power`` on pnr-23
+     - 52.6 mW, of which the ten macros take 30.0 mW
+     - ``make handoff-power`` on pnr-26
    * - release 1.4, 1 GHz grade: functional workload
      - 76.4 mW, of which the ten macros take 51.5 mW
-     - signoff-19
+     - signoff-26
    * - release 1.4, 1 GHz grade: scan shift, one group's window
      - 53.8 to 59.1 mW, depending on the group
-     - shift-window check on pnr-24
+     - shift-window check on pnr-27
    * - release 1.4, 1 GHz grade: memory BIST at 1 GHz
      - 74.2 mW, of which the ten macros take 51.6 mW
-     - ``make handoff-power GRADE=1g`` on pnr-24
+     - ``make handoff-power GRADE=1g`` on pnr-27
    * - release 1.4, 1 GHz grade: scan capture at 200 MHz, estimate
      - 52.7 mW, of which the ten macros take 30.0 mW
-     - ``make handoff-power GRADE=1g`` on pnr-24
+     - ``make handoff-power GRADE=1g`` on pnr-27
 
 Each context table and output buffer counts at its typical Liberty power, about 4.7 mW at 850 MHz, and each block
 buffer at its typical Liberty power plus 0.8 mW, so that no macro counts less than the 3 mW that the specification
@@ -336,24 +336,24 @@ that of one shift edge. No IR map is made for either mode.
      - shift-window check on pnr-12
    * - release 1.4: functional workload
      - 2.4%
-     - 1.38%
+     - 1.39%
      - 1.26%
-     - signoff-20
+     - signoff-25
    * - release 1.4: worst shift window
      - 3%
-     - 1.52% (group 3)
-     - 1.54% (group 1)
-     - shift-window check on eco-06
+     - 1.51% (group 3)
+     - 1.60% (group 1)
+     - shift-window check on eco-09
    * - release 1.4, 1 GHz grade: functional workload
      - 2.4%
      - 1.54%
      - 1.46%
-     - signoff-21
+     - signoff-27
    * - release 1.4, 1 GHz grade: worst shift window
      - 3%
      - 1.59% (group 0)
      - 1.59% (group 3)
-     - shift-window check on eco-07
+     - shift-window check on eco-10
 
 The functional limit of 2.4% is the specification's 3% at 1.25 times the workload power, since static drop scales
 with current. The worst point of every case but the windows of groups 2 and 3 lies in the stage-1 column of the
@@ -452,15 +452,17 @@ change the tree. The ring clock reaches its registers in 180 to 200 ps at SS and
      - 457 ps
      - 320 ps
      - 242 ps
-     - signoff-22
+     - signoff-24
    * - 1.4, 1 GHz
      - 419 ps
      - 292 ps
      - 221 ps
-     - signoff-19
+     - signoff-26
 
-The skew over the block's registers is 27 ps at 850 MHz and 31 ps at 1 GHz in release 1.4 (33 and 36 ps in release
-1.3), and the through-bus and stream port registers lie within 18 ps of the mean at every corner.
+The skew over the block's registers is 37 ps at 850 MHz and 31 ps at 1 GHz in release 1.4 (33 and 36 ps in release
+1.3). The port registers lie within 23 ps of the mean at every corner: the widest is a ring output register in
+capture mode at 850 MHz (22 ps at SS), and the core clock's port registers in func lie within 10 ps at 850 MHz
+and 18 ps at 1 GHz.
 
 Changing ``scan_en``
 --------------------
