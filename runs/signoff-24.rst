@@ -129,6 +129,108 @@ modes:
      - 0; 0
      - 0; 0
 
+Before and after
+----------------
+
+Release 1.3 against release 1.4, each on the base that its release ships, from the clean-checkout runs with the
+release bars: signoff-14 and signoff-16 (pnr-21 and pnr-22) against signoff-24 and signoff-26 (pnr-26 and pnr-27).
+The clock network by part comes from ``make clock-power`` on each sign-off; for release 1.3 it was run on
+signoff-14 and signoff-16 (``runs/signoff-18.rst``). Port register skew is the largest over modes and clocks at
+each corner, read from the sign-off's clocks check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 850 MHz, 1.3
+     - 850 MHz, 1.4
+     - 1 GHz, 1.3
+     - 1 GHz, 1.4
+   * - logic and clock (target 22.0 and 26.2 mW)
+     - 24.50 mW
+     - 21.41 mW (-12.6%)
+     - 29.09 mW
+     - 24.87 mW (-14.5%)
+   * - clock network, its share of logic and clock
+     - 11.03 mW, 45%
+     - 7.91 mW, 37%
+     - 13.10 mW, 45%
+     - 8.78 mW, 35%
+   * - registers; the rest of the logic
+     - 9.12; 4.36 mW
+     - 9.22; 4.29 mW
+     - 10.64; 5.35 mW
+     - 10.68; 5.41 mW
+   * - functional clock gates, registers behind them
+     - 2,606, 14,831
+     - 1,370, 14,862
+     - 2,606, 14,831
+     - 1,370, 14,862
+   * - ungated tree of ``clk``: buffers, power, load
+     - 1,218, 9.01 mW, 12.39 pF
+     - 1,443, 6.77 mW, 9.35 pF
+     - 1,182, 10.68 mW, 12.36 pF
+     - 975, 7.44 mW, 9.06 pF
+   * - leaf buffers below the gates, power
+     - 2,491, 0.77 mW
+     - 1,602, 0.43 mW
+     - 2,562, 0.96 mW
+     - 1,579, 0.50 mW
+   * - workload power, macros included
+     - 68.63 mW
+     - 65.54 mW
+     - 80.58 mW
+     - 76.35 mW
+   * - mean clock arrival at the registers, SS, TT, FF
+     - 391, 278, 214 ps
+     - 457, 320, 242 ps
+     - 419, 296, 226 ps
+     - 419, 292, 221 ps
+   * - register skew; port register skew at SS, TT, FF
+     - 33 ps; 16.3, 12.8, 11.6 ps
+     - 37 ps; 22.0, 14.2, 10.7 ps
+     - 36 ps; 15.9, 16.8, 17.1 ps
+     - 31 ps; 17.1, 17.1, 17.0 ps
+   * - largest clock slew at the registers, TT (limit 60 ps)
+     - 29.0 ps
+     - 37.9 ps
+     - 27.3 ps
+     - 42.0 ps
+   * - setup at SS: func and bist (target +50 and +25 ps); shift; capture
+     - +192.5; +337; +681 ps
+     - +156.0; +271; +673 ps
+     - +44.9; +375; +695 ps
+     - +26.3; +340; +670 ps
+   * - hold, worst over modes and corners (goal +6 ps)
+     - +9.1 ps
+     - +8.9 ps
+     - +8.7 ps
+     - +8.5 ps
+   * - hold repair cells, area, power
+     - 2,236, 170.9 um2, 0.215 mW
+     - 2,086, 155.2 um2, 0.199 mW
+     - 2,318, 175.3 um2, 0.252 mW
+     - 2,107, 159.9 um2, 0.290 mW
+   * - static IR drop at the workload power; shift-window drop, worst group
+     - 1.44%; 1.68%
+     - 1.39%; 1.60%
+     - 1.77%; 1.72%
+     - 1.54%; 1.59%
+   * - cells at synthesis, placed
+     - 61,623, 74,189
+     - 60,103, 71,817
+     - 61,633, 74,258
+     - 60,342, 71,714
+   * - cell area, routed utilization
+     - 13,664 um2, 65.6%
+     - 13,030 um2, 63.1%
+     - 13,701 um2, 65.8%
+     - 13,016 um2, 63.1%
+
+At 850 MHz the ungated tree has more buffers than in release 1.3 but draws 2.2 mW less: 450 ``BUFx2`` and 491
+``BUFx3`` among its 1,443, on a load 3.0 pF smaller. It has 520 more buffers than the first 850 MHz build of the
+same settings (pnr-23: 923, 6.39 mW), which ``runs/signoff-22.rst`` traces to the tree builder's clustering.
+
 The 1 GHz grade keeps 1.3 ps (base) and 0.8 ps (ECO) of setup over its goal, as in signoff-19 and signoff-21.
 
 Not run here: the bad inputs of the own checks, which were seen to fail in the working checkout in earlier runs
