@@ -114,7 +114,7 @@ $(FORCE_RAW_LAYOUT)/mask_layers.txt: $(FORCE_RAW_GDS) $(FORCE_RAW_BASE)/$(TOP).g
 FORCE_RAW_BENCH := $(FORCE_RAW_BUILD)/netlist_bench
 force_raw_bench = rm -rf $(FORCE_RAW_BENCH)/$(1) && $(PYTHON) scripts/force_raw_bench.py --design $(DESIGN_JSON) \
     --config $(SIGNOFF_CONFIG) --cache $(FORCE_RAW_BENCH) --work $(FORCE_RAW_BENCH)/$(1) \
-    --simulator "$(call force_raw_simulator,$(FORCE_RAW_BENCH)/$(1)/simulator)"
+    --simulator "$(call force_raw_simulator,$(FORCE_RAW_BENCH)/$(1)/simulator)" $(force_raw_starts)
 
 eco-force-raw-bench: $(FORCE_RAW_SYNTH) $(FORCE_RAW_DEF) $(DESIGN_JSON)
 	$(call force_raw_bench,runs) --netlist synth=$(FORCE_RAW_SYNTH) --netlist final=$(FORCE_RAW_LAYOUT)/$(TOP).v \

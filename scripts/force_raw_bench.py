@@ -107,9 +107,11 @@ def prepare(name, netlist, work, models, memories, bench, tie):
     return files, netlist
 
 
-def run_bench(simulator, files, plusargs, period, log, timeout):
-    """One run from the top of the repository, with the core clock period last; its verdict and seconds."""
-    command = [*shlex.split(simulator), "-f", str(files), *plusargs.split(), f"+period_ns={period}"]
+def run_bench(simulator, start, files, plusargs, period, log, timeout):
+    """One run from the top of the repository, from one start state, with the core clock period last; its verdict
+    and seconds."""
+    command = [*shlex.split(simulator), *shlex.split(start), "-f", str(files), *plusargs.split(),
+               f"+period_ns={period}"]
     (log.parent / f"{log.stem}.cmd").write_text(shlex.join(command) + "\n")
     start = time.monotonic()
     try:
@@ -147,6 +149,9 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="simulator command, to which -f FILES and the plusargs are added")
     parser.add_argument("--test", action="append", help="run only this +test of the bench")
+    parser.add_argument("--start", action="append", metavar="NAME=OPTIONS",
+                        help="a start state of the design's registers and memories: its name, and the simulator "
+                             "options that give it (none for unknown values); every run goes from each start")
     parser.add_argument("--tie-low", metavar="INSTANCE:PIN", help="tie one pin low in a copy, to see the check fail")
     parser.add_argument("--expect-failure", metavar="TEXT",
                         help="pass only if every run fails with TEXT in its log")
@@ -176,8 +181,17 @@ def main():
         if not Path(path).is_file():
             fail(f"no netlist {path}")
         netlists.append((name, Path(path).resolve()))
+    starts = []
+    for entry in arguments.start or ["x="]:
+        name, equals, options = entry.partition("=")
+        if not name or not equals or not re.fullmatch(r"[A-Za-z0-9_]+", name):
+            fail(f"--start {entry} is not NAME=OPTIONS")
+        if name in {start for start, _ in starts}:
+            fail(f"start {name} is given twice")
+        starts.append((name, options))
     print(f"force-raw-bench: {len(runs)} run{'s' * (len(runs) != 1)} of {BENCH_TOP} on {len(netlists)} "
-          f"netlist{'s' * (len(netlists) != 1)}, clock period {period} ns", flush=True)
+          f"netlist{'s' * (len(netlists) != 1)} from {len(starts)} start state{'s' * (len(starts) != 1)} "
+          f"({', '.join(name for name, _ in starts)}), clock period {period} ns", flush=True)
 
     # Write a file list for each netlist
     models = scan_sim.cell_models((arguments.cache or work).resolve())
@@ -187,40 +201,46 @@ def main():
         files, simulated = prepare(name, netlist, work, models, memories, bench, arguments.tie_low)
         lists.append((name, files, simulated))
 
-    # Run every run on every netlist, the first of a netlist building the simulator's image
+    # Run every run on every netlist from every start, the first of a netlist and start building the image
     rows = []
     for name, files, _ in lists:
-        for plusargs in runs:
-            test = run_name(plusargs)
-            log = work / name / f"{test}.log"
-            print(f"force-raw-bench: {name} {test} ...", flush=True)
-            passed, seconds, findings = run_bench(arguments.simulator, files, plusargs, period, log,
-                                                  arguments.timeout)
-            print(f"force-raw-bench: {name} {test}: {'PASS' if passed else 'FAIL'} in {seconds:.1f} s ({log})",
-                  flush=True)
-            for line in findings[:6]:
-                print(f"force-raw-bench:   {line}", flush=True)
-            rows.append((test, name, passed, seconds, log, findings))
+        for start, options in starts:
+            for plusargs in runs:
+                test = run_name(plusargs)
+                log = work / name / start / f"{test}.log"
+                log.parent.mkdir(parents=True, exist_ok=True)
+                label = f"{name} {start} {test}"
+                print(f"force-raw-bench: {label} ...", flush=True)
+                passed, seconds, findings = run_bench(arguments.simulator, options, files, plusargs, period, log,
+                                                      arguments.timeout)
+                print(f"force-raw-bench: {label}: {'PASS' if passed else 'FAIL'} in {seconds:.1f} s ({log})",
+                      flush=True)
+                for line in findings[:6]:
+                    print(f"force-raw-bench:   {line}", flush=True)
+                rows.append((test, name, start, passed, seconds, log, findings))
 
     # Write the table of runs
     width = max(len(row[0]) for row in rows)
+    start_width = max(5, *(len(start) for start, _ in starts))
     lines = [f"# {BENCH_TOP} on netlists, clock period {period} ns",
              *(f"# {name}: {simulated}" for name, _, simulated in lists),
-             f"{'run':<{width}}  netlist  result  seconds  log"]
-    for test, name, passed, seconds, log, _ in rows:
+             *(f"# start {start}: {options or 'unknown values'}" for start, options in starts),
+             f"{'run':<{width}}  netlist  {'start':<{start_width}}  result  seconds  log"]
+    for test, name, start, passed, seconds, log, _ in rows:
         shown = log.relative_to(summary.parent) if log.is_relative_to(summary.parent) else log
-        lines.append(f"{test:<{width}}  {name:<7}  {'PASS' if passed else 'FAIL':<6}  {seconds:7.1f}  {shown}")
-    misses = [f"{test} on {name}" for test, name, passed, *_ in rows if not passed]
+        lines.append(f"{test:<{width}}  {name:<7}  {start:<{start_width}}  {'PASS' if passed else 'FAIL':<6}  "
+                     f"{seconds:7.1f}  {shown}")
+    misses = [f"{test} on {name} from {start}" for test, name, start, passed, *_ in rows if not passed]
     lines.append(f"{len(rows) - len(misses)} passed, {len(misses)} failed")
     if misses:
         lines.append(f"missed: {', '.join(misses)}")
     summary.write_text("\n".join(lines) + "\n")
     print("\n".join(lines), flush=True)
-    print(f"force-raw-bench: {sum(row[3] for row in rows):.0f} s in all, table in {summary}", flush=True)
+    print(f"force-raw-bench: {sum(row[4] for row in rows):.0f} s in all, table in {summary}", flush=True)
 
     # Decide
     if arguments.expect_failure:
-        caught = [row for row in rows if not row[2] and any(arguments.expect_failure in line for line in row[5])]
+        caught = [row for row in rows if not row[3] and any(arguments.expect_failure in line for line in row[6])]
         if len(caught) != len(rows):
             fail(f"the bad input was not caught as expected ('{arguments.expect_failure}') in "
                  f"{len(rows) - len(caught)} of {len(rows)} runs")

@@ -186,8 +186,12 @@ Netlist runs
 The seven runs of ``tb_force_raw`` also run on both netlists of the change: the netlist that synthesis makes from
 the patched RTL, and the final netlist of the change's routed layout. The change's stage runs them among its own
 checks ahead of the sign-off command, so ``make signoff ECO=force_raw`` fails when any run fails. The netlists run
-in the simulator with the kit's cell models and the project's memory models, without specify blocks, in four
-states from unknown register values, and with ``+period_ns`` of the grade's core clock last. A run passes when
+in the simulator with the kit's cell models and the project's memory models, without specify blocks, and with
+``+period_ns`` of the grade's core clock last. Each run goes from five start states of the design's registers and
+memories, as the sign-off's netlist runs of the locked testbench do: unknown values in four states (``x``), three
+random starts (``random1`` to ``random3``, seeds 1 to 3) and all ones (``ones``). The last four run the design
+instance in two states from those values, and the testbench in four; the simulator's options for them are kept
+with its other commands of the own checks. A run passes when
 the simulator exits 0 and the last line of its log is ``BENCH PASS``. You can run them alone for either grade:
 
 .. code-block:: sh
@@ -195,11 +199,11 @@ the simulator exits 0 and the last line of its log is ``BENCH PASS``. You can ru
    make eco-force-raw-bench ECO=force_raw
    make eco-force-raw-bench ECO=force_raw GRADE=1g
 
-The logs go to ``netlist_bench/runs/synth/`` and ``netlist_bench/runs/final/`` in the change's build folder
-(``build/eco/force_raw`` or ``build/1g/eco/force_raw``), and ``netlist_bench/summary.txt`` lists every run on
-each netlist with PASS or FAIL and its time. A failed run stays in the list, and the last line names it with its
-netlist. ``make eco-force-raw-bench-bad ECO=force_raw`` ties low the D pin of the spare flop that holds
-``FORCE_RAW`` in a copy of the final netlist, and passes only if the run ``force_raw`` then fails because ``CTRL``
+The logs go to ``netlist_bench/runs/NETLIST/START/`` in the change's build folder (``build/eco/force_raw`` or
+``build/1g/eco/force_raw``), and ``netlist_bench/summary.txt`` lists every run on each netlist from each start with
+PASS or FAIL and its time. A failed run stays in the list, and the last line names it with its netlist and start.
+``make eco-force-raw-bench-bad ECO=force_raw`` ties low the D pin of the spare flop that holds ``FORCE_RAW`` in a
+copy of the final netlist, and passes only if the run ``force_raw`` then fails from every start because ``CTRL``
 reads 0 after a write of 2.
 
 .. list-table:: Runs on the release 1.3 netlists of the change
@@ -223,6 +227,24 @@ reads 0 after a write of 2.
      - all 7 fail, with the same steps passing and failing as on the base RTL
 
 The two make targets were run with the release 1.3 netlists in place of those of the build folder, and the base
-netlist with ``scripts/force_raw_bench.py`` alone, so the runs have not yet been part of a whole
-``make signoff ECO=force_raw``. The netlists start from unknown values only. The random start values and seeds of
-the sign-off's netlist runs of the locked testbench are not applied here.
+netlist with ``scripts/force_raw_bench.py`` alone. Those runs started from unknown values only.
+
+.. list-table:: Runs on the release 1.4 netlists of the change (eco-08 and eco-07), from all five starts
+   :header-rows: 1
+
+   * - netlist
+     - what was run
+     - result
+   * - synthesized and final, 850 MHz
+     - the 7 runs on each from each of the 5 starts at 1.176 ns
+     - all 70 pass, each in 1 to 16 s, 543 s in all
+   * - synthesized and final, 1 GHz
+     - the 7 runs on each from each of the 5 starts at 1.0 ns
+     - all 70 pass, 532 s in all
+   * - final of each grade with the D pin of the ``FORCE_RAW`` flop tied low
+     - ``force_raw`` from each start
+     - fails as it must from all 5 starts: ``register 10 reads 00000000``
+
+These runs were made in the working checkout after the release 1.4 commit, on layouts with the release's digests.
+The clean-checkout release run of release 1.4 (signoff-24 to signoff-27) ran the 14 runs of each grade from
+unknown values only, all passing.
