@@ -7,7 +7,8 @@ SHELL := /bin/bash
 TOP := eremurus_txc
 PYTHON ?= python3
 
-# Speed grades, from the same RTL: GRADE=850 (850 MHz, release 1.0, the default) or GRADE=1g (1 GHz)
+# Speed grades, from the same RTL: GRADE=850 (850 MHz, release 1.0, the default) or GRADE=1g (1 GHz), and the
+# compact derivative GRADE=compact (the 850 MHz grade laid out in the next chip's 216 x 108 um slot, release 1.5)
 # Each grade has its own design file, sign-off configuration and build folder. The core clock period of the
 # grade's design file reaches the constraints, the flow and the power scripts as CLK_PERIOD_PS.
 GRADE ?= 850
@@ -21,8 +22,13 @@ DESIGN_JSON := design_1g.json
 SIGNOFF_CONFIG := signoff/eremurus_txc_1g.toml
 BUILD := build/1g
 GRADE_FLOW := flow/grade_1g.mk
+else ifeq ($(GRADE),compact)
+DESIGN_JSON := design.json
+SIGNOFF_CONFIG := signoff/eremurus_txc_compact.toml
+BUILD := build/compact
+GRADE_FLOW := flow/grade_compact.mk
 else
-$(error GRADE=$(GRADE) is not a speed grade: use 850 or 1g)
+$(error GRADE=$(GRADE) is not a speed grade: use 850, 1g or compact)
 endif
 GRADE_DESIGN_JSON := $(DESIGN_JSON)
 GRADE_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
@@ -212,6 +218,35 @@ ci-grade-bad:
 	else \
 	  echo "ci-grade: the 1 GHz make with the $(GRADE) grade's settings failed, as expected"; \
 	fi
+
+# The compact derivative synthesizes the 850 MHz grade's RTL with its settings, so its netlist must be that
+# grade's netlist byte for byte, not only equivalent to it
+.PHONY: netlist-identity netlist-identity-bad
+IDENTITY_NETLIST := build/synth/$(TOP).v
+netlist_compare = if cmp $(1) $(2); then echo "netlist-identity: $(1) is identical to $(2)"; \
+    else echo "netlist-identity: FAIL: $(1) differs from $(2)"; exit 1; fi
+ifeq ($(GRADE),compact)
+$(IDENTITY_NETLIST):
+	$(fresh_make) GRADE=850 ECO= synth
+
+netlist-identity: $(SYNTH_NETLIST) $(IDENTITY_NETLIST)
+	$(call netlist_compare,$(SYNTH_NETLIST),$(IDENTITY_NETLIST))
+	sha256sum $(SYNTH_NETLIST) $(IDENTITY_NETLIST)
+
+# Swap two cells' drive strengths in a copy, which the comparison must refuse
+netlist-identity-bad: $(SYNTH_NETLIST) $(IDENTITY_NETLIST)
+	@mkdir -p $(BUILD)/netlist_identity
+	sed '0,/BUFx2_ASAP7_75t_R /s//BUFx3_ASAP7_75t_R /' $(SYNTH_NETLIST) > $(BUILD)/netlist_identity/$(TOP).v
+	if ( $(call netlist_compare,$(BUILD)/netlist_identity/$(TOP).v,$(IDENTITY_NETLIST)) ); then \
+	  echo "netlist-identity: FAIL: the changed netlist passed"; exit 1; \
+	else \
+	  echo "netlist-identity: the changed netlist was refused, as expected"; \
+	fi
+else
+netlist-identity netlist-identity-bad:
+	@echo "netlist-identity: FAIL: only the compact derivative (GRADE=compact) is compared with the 850 MHz grade"
+	@exit 1
+endif
 
 # ECO
 # Each patch is tried before it is applied, and only a patch whose every hunk fits exactly is applied. A reject or

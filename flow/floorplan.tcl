@@ -37,15 +37,25 @@ set die_height $::env(DIE_HEIGHT)
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 
-# Check that the lane macro column, corridor and front-end band fit the height
+# Check that the lane macros, corridor and front-end band fit the height
+# A lane's context table and output buffer stand in a column (LANE_MACROS column) or side by side at the south
+# edge (LANE_MACROS row).
 set ctx_height [expr {[[[$block getDb] findMaster fakeregfile_128x64] getHeight] / double($dbu)}]
 set obuf_height [expr {[[[$block getDb] findMaster fakeregfile_64x64] getHeight] / double($dbu)}]
 set corridor_height $::env(CORRIDOR_HEIGHT)
 set frontend_height $::env(FRONTEND_HEIGHT)
 set macro_halo $::env(MACRO_HALO)
-set least_height [expr {$ctx_height + $obuf_height + $macro_halo + $corridor_height + $frontend_height}]
+set lane_macros $::env(LANE_MACROS)
+if {$lane_macros eq "column"} {
+  set lane_macro_height [expr {$ctx_height + $obuf_height + $macro_halo}]
+} elseif {$lane_macros eq "row"} {
+  set lane_macro_height [expr {max($ctx_height, $obuf_height)}]
+} else {
+  error "LANE_MACROS is $lane_macros, not column or row"
+}
+set least_height [expr {$lane_macro_height + $corridor_height + $frontend_height}]
 if {$core_height < $least_height} {
-  error [format "core height %.2f um is below the %.2f um that the lane column needs" $core_height $least_height]
+  error [format "core height %.2f um is below the %.2f um that the lane macros need" $core_height $least_height]
 }
 
 # Make the die from whole rows and sites
@@ -78,8 +88,27 @@ set frontend_y0 [expr {$core_y1 - $frontend_height}]
 set corridor_y1 $frontend_y0
 set corridor_y0 [expr {$corridor_y1 - $corridor_height}]
 set lane_width [expr {($core_x1 - $core_x0) / 4.0}]
+if {$::env(LANE_SLICE_WIDTH) ne ""} {
+  set lane_width $::env(LANE_SLICE_WIDTH)
+}
+set middle_gap [expr {$core_x1 - $core_x0 - 4 * $lane_width}]
+if {$middle_gap < -1e-6} {
+  error [format "four lane slices of %.2f um exceed the core's width" $lane_width]
+}
 puts [format "die %.2f x %.2f um, corridor %.2f to %.2f um, front-end band from %.2f um, lanes %.2f um wide" \
   $die_x1 $die_y1 $corridor_y0 $corridor_y1 $frontend_y0 $lane_width]
+if {$middle_gap > 1e-6} {
+  puts [format "middle of the south edge %.2f um wide, between lanes 1 and 2" $middle_gap]
+}
+
+# Find the west edge of a lane's slice, lanes 2 and 3 east of the middle
+proc slice_x0 {lane} {
+  global core_x0 lane_width middle_gap
+  if {$lane >= 2 && $middle_gap > 1e-6} {
+    return [expr {$core_x0 + $lane * $lane_width + $middle_gap}]
+  }
+  return [expr {$core_x0 + $lane * $lane_width}]
+}
 
 # Put an x position on the site grid of the rows
 proc on_sites {x} {
@@ -87,10 +116,14 @@ proc on_sites {x} {
   return [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
 }
 
-# Place each lane's macro column, output buffer at the south end
-# The columns of lanes 0 and 1, and of lanes 2 and 3, stand back to back on the slice boundary between
-# them, under a VDD bump column, so that the macros draw their current close to a bump. Each column faces
-# its pins into its own slice, and a gap of two halos keeps the columns' supply stripes apart.
+# Place each lane's macros
+# In a column, the output buffer stands at the south end. The columns of lanes 0 and 1, and of lanes 2 and 3,
+# stand back to back on the slice boundary between them, under a VDD bump column, so that the macros draw their
+# current close to a bump. Each column faces its pins into its own slice, and a gap of two halos keeps the
+# columns' supply stripes apart.
+# In a row, a lane's two macros stand at the south edge on either side of its slice, pins toward the lane's logic
+# between them. Lanes 0 and 1, and lanes 2 and 3, stand back to back on their common boundary, and the output
+# buffers of lanes 1 and 2 flank the middle of the south edge, where the packer reads them.
 proc macro_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
@@ -104,17 +137,29 @@ foreach inst $macros {
     error "no lane number in macro [macro_name $inst]"
   }
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-  if {$lane % 2 == 0} {
-    set x [expr {$core_x0 + ($lane + 1) * $lane_width - $macro_halo - $width}]
-    set orientation R0
+  if {$lane_macros eq "column"} {
+    if {$lane % 2 == 0} {
+      set x [expr {$core_x0 + ($lane + 1) * $lane_width - $macro_halo - $width}]
+      set orientation R0
+    } else {
+      set x [expr {$core_x0 + $lane * $lane_width + $macro_halo}]
+      set orientation MY
+    }
+    if {$master eq "fakeregfile_64x64"} {
+      set y $core_y0
+    } else {
+      set y [expr {$core_y0 + $obuf_height + $macro_halo}]
+    }
   } else {
-    set x [expr {$core_x0 + $lane * $lane_width + $macro_halo}]
-    set orientation MY
-  }
-  if {$master eq "fakeregfile_64x64"} {
+    set west [expr {($master eq "fakeregfile_128x64") == ($lane < 2)}]
+    if {$west} {
+      set x [expr {[slice_x0 $lane] + ($lane == 0 ? 0.0 : $macro_halo)}]
+      set orientation MY
+    } else {
+      set x [expr {[slice_x0 $lane] + $lane_width - ($lane == 3 ? 0.0 : $macro_halo) - $width}]
+      set orientation R0
+    }
     set y $core_y0
-  } else {
-    set y [expr {$core_y0 + $obuf_height + $macro_halo}]
   }
   place_macro -macro_name [$inst getName] -location [list [on_sites $x] $y] -orientation $orientation
   dict lappend lane_columns $lane $inst
@@ -254,17 +299,77 @@ foreach bit $bus_bits index [lsearch -all $bus_bits *] {
 puts "placed [llength $bus_bits] through-bus bits on each side in [llength $slots] slots"
 
 # Constrain the stream, ring, clock and test pins to the middle of the north and south edges
-set south_x0 [expr {$core_x0 + $lane_width + 2 * $pin_channel}]
-set south_x1 [expr {$core_x0 + 3 * $lane_width - 2 * $pin_channel}]
-set south_third [expr {($south_x1 - $south_x0) / 3.0}]
 set_io_pin_constraint -pin_names [get_ports in_*] \
   -region top:[expr {$center_x - $input_gap / 2.0 + 1}]-[expr {$center_x + $input_gap / 2.0 - 1}]
-set_io_pin_constraint -pin_names [get_ports {ring_in_* ring_out_*}] \
-  -region bottom:$south_x0-[expr {$south_x0 + $south_third}]
-set_io_pin_constraint -pin_names [get_ports out_*] \
-  -region bottom:[expr {$south_x0 + $south_third}]-[expr {$south_x0 + 2 * $south_third}]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n ring_clk ring_rst_n scan_* test_mode}] \
-  -region bottom:[expr {$south_x0 + 2 * $south_third}]-$south_x1
+set south_groups [list [get_ports {ring_in_* ring_out_*}] [get_ports out_*] \
+  [get_ports {clk rst_n ring_clk ring_rst_n scan_* test_mode}]]
+if {$::env(SOUTH_PINS) eq "thirds"} {
+  # Split the middle of the south edge in three, ring west, output stream in the middle, clock and test east
+  set south_x0 [expr {$core_x0 + $lane_width + 2 * $pin_channel}]
+  set south_x1 [expr {$core_x0 + 3 * $lane_width - 2 * $pin_channel}]
+  set south_third [expr {($south_x1 - $south_x0) / 3.0}]
+  set_io_pin_constraint -pin_names [lindex $south_groups 0] -region bottom:$south_x0-[expr {$south_x0 + $south_third}]
+  set_io_pin_constraint -pin_names [lindex $south_groups 1] \
+    -region bottom:[expr {$south_x0 + $south_third}]-[expr {$south_x0 + 2 * $south_third}]
+  set_io_pin_constraint -pin_names [lindex $south_groups 2] -region bottom:[expr {$south_x0 + 2 * $south_third}]-$south_x1
+} elseif {$::env(SOUTH_PINS) eq "free"} {
+  # Put the pins where no macro stands at the south edge, within its middle half
+  # The output stream and the clock and test pins share the free stretch nearest the center, and the ring takes
+  # the nearest other stretch that holds it.
+  set free [list [list [expr {$center_x - ($core_x1 - $core_x0) / 4.0 + 1}] [expr {$center_x + ($core_x1 - $core_x0) / 4.0 - 1}]]]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box yMin] / double($dbu) > $core_y0 + 1.0} {
+      continue
+    }
+    set cut_x0 [expr {[$box xMin] / double($dbu) - $macro_halo - ([$inst getOrient] eq "R0" ? $pin_channel : 0) - 1}]
+    set cut_x1 [expr {[$box xMax] / double($dbu) + $macro_halo + ([$inst getOrient] eq "MY" ? $pin_channel : 0) + 1}]
+    set pieces {}
+    foreach stretch $free {
+      lassign $stretch x0 x1
+      if {$cut_x1 <= $x0 || $cut_x0 >= $x1} {
+        lappend pieces $stretch
+        continue
+      }
+      if {$cut_x0 > $x0} {
+        lappend pieces [list $x0 $cut_x0]
+      }
+      if {$cut_x1 < $x1} {
+        lappend pieces [list $cut_x1 $x1]
+      }
+    }
+    set free $pieces
+  }
+  set free [lsort -command {apply {{a b} {
+    global center_x
+    set difference [expr {abs(([lindex $a 0] + [lindex $a 1]) / 2.0 - $center_x) - abs(([lindex $b 0] + [lindex $b 1]) / 2.0 - $center_x)}]
+    expr {$difference < 0 ? -1 : ($difference > 0 ? 1 : 0)}
+  }}} $free]
+  set pin_pitch [expr {2 * [[$tech findLayer M5] getPitch] / double($dbu)}]
+  lassign [lindex $free 0] x0 x1
+  set needed [expr {([llength [lindex $south_groups 1]] + [llength [lindex $south_groups 2]]) * $pin_pitch + 2}]
+  if {$x1 - $x0 < $needed} {
+    error [format "the free stretch of %.2f um nearest the south edge's center holds no %.2f um of pins" [expr {$x1 - $x0}] $needed]
+  }
+  set split [expr {$x0 + ($x1 - $x0) * [llength [lindex $south_groups 1]] / double([llength [lindex $south_groups 1]] + [llength [lindex $south_groups 2]])}]
+  set_io_pin_constraint -pin_names [lindex $south_groups 1] -region bottom:$x0-$split
+  set_io_pin_constraint -pin_names [lindex $south_groups 2] -region bottom:$split-$x1
+  set ring_needed [expr {[llength [lindex $south_groups 0]] * $pin_pitch + 2}]
+  set ring_stretch {}
+  foreach stretch [lrange $free 1 end] {
+    if {[lindex $stretch 1] - [lindex $stretch 0] >= $ring_needed} {
+      set ring_stretch $stretch
+      break
+    }
+  }
+  if {$ring_stretch eq ""} {
+    error [format "no free stretch of the south edge's middle half holds the ring's %.2f um of pins" $ring_needed]
+  }
+  set_io_pin_constraint -pin_names [lindex $south_groups 0] -region bottom:[join $ring_stretch -]
+  puts [format "south pins: output, clock and test in %.2f to %.2f um, ring in %.2f to %.2f um" $x0 $x1 {*}$ring_stretch]
+} else {
+  error "SOUTH_PINS is $::env(SOUTH_PINS), not thirds or free"
+}
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 
 # Hold each through-bus stage in a column against its edge

@@ -22,6 +22,14 @@ export INPUT_PIN_GAP ?= 24
 export MACRO_HALO ?= 1.08
 export MACRO_PIN_CHANNEL ?= 4
 export CAPTURE_COLUMN_WIDTH ?= 12
+# Each lane's two macros stand in a column (column) or side by side at the south edge (row), in slices of
+# LANE_SLICE_WIDTH um (a quarter of the core when empty, else with the rest in the middle of the south edge)
+export LANE_MACROS ?= column
+export LANE_SLICE_WIDTH ?=
+# South pins in three parts of the middle half of the edge (thirds), or where no macro stands there (free)
+export SOUTH_PINS ?= thirds
+# Bound on the placed density of each band in the floorplan check, in percent, or empty to report it alone
+export BAND_DENSITY_MAX ?=
 export CAPTURE_STAGE1_CELLS ?= g_capture*.u_stage1.*
 export CAPTURE_STAGE2_CELLS ?= g_capture*.u_stage2.*
 export TAP_DISTANCE ?= 25
@@ -112,6 +120,13 @@ $(PNR_RESULTS)/spares.txt: $(PNR_RESULTS)/4_2_spares.odb ;
 $(PNR_PLACED_NETLIST) $(PNR_CHAINS): $(PNR_RESULTS)/4_place.odb ;
 
 .PHONY: pnr-floorplan pnr-scan-swap pnr-pdn pnr-global-place pnr-spares pnr-place check-floorplan check-floorplan-bad
+
+# Every stage reads both corners, whichever goal make was given. A stage takes the variables of the target that
+# needs it, so placement made for the floorplan check alone had read the slow corner only, and its timing-driven
+# placement differed from the one that the final layout was built on.
+PNR_PLACE_STAGES := $(addprefix $(PNR_RESULTS)/,1_floorplan.odb 2_scan_swap.odb 3_pdn.odb 4_1_global_place.odb \
+    4_2_spares.odb 4_place.odb)
+$(PNR_PLACE_STAGES): PNR_CORNERS = slow fast
 
 pnr-floorplan: $(PNR_RESULTS)/1_floorplan.odb
 pnr-scan-swap: $(PNR_RESULTS)/2_scan_swap.odb

@@ -25,11 +25,15 @@ proc check {name condition detail} {
   }
 }
 
-# Plan targets
-set target_utilization 53.0
+# Plan targets, the outline, starting utilization and bands from the design's own settings
+set target_utilization $::env(CORE_UTILIZATION)
 set utilization_tolerance 2.0
-set target_aspect 1.5
+set target_aspect $::env(CORE_ASPECT)
 set aspect_tolerance 0.03
+set target_width $::env(DIE_WIDTH)
+set target_height $::env(DIE_HEIGHT)
+set outline_tolerance 0.01
+set band_density_max $::env(BAND_DENSITY_MAX)
 set flush_tolerance 0.5
 set through_bus_bits 513
 set chain_count 16
@@ -74,8 +78,11 @@ set center_x [expr {($core_x0 + $core_x1) / 2.0}]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
 # Hold the flow's settings to the targets
-check "setting utilization" {$::env(CORE_UTILIZATION) == $target_utilization} "CORE_UTILIZATION $::env(CORE_UTILIZATION)"
-check "setting aspect" {$::env(CORE_ASPECT) == $target_aspect} "CORE_ASPECT $::env(CORE_ASPECT)"
+check "setting outline" {abs($target_width / $target_height - $target_aspect) <= $aspect_tolerance && $target_width > $target_height} \
+  [format "DIE_WIDTH %s x DIE_HEIGHT %s um, ratio %.3f against CORE_ASPECT %s" $target_width $target_height \
+    [expr {$target_width / $target_height}] $target_aspect]
+check "setting bands" {$::env(FRONTEND_HEIGHT) + $::env(CORRIDOR_HEIGHT) < $target_height - 2 * $::env(CORE_MARGIN)} \
+  "front-end band $::env(FRONTEND_HEIGHT) um, corridor $::env(CORRIDOR_HEIGHT) um, lane macros in a $::env(LANE_MACROS)"
 check "setting signal layers" \
   {[layer_number $::env(MAX_SIGNAL_LAYER)] <= [layer_number $top_signal_layer] && [layer_number $::env(MIN_SIGNAL_LAYER)] >= 1} \
   "$::env(MIN_SIGNAL_LAYER) to $::env(MAX_SIGNAL_LAYER), clock from $::env(MIN_CLOCK_LAYER)"
@@ -111,8 +118,10 @@ check "starting utilization" {abs($start_utilization - $target_utilization) <= $
 # Outline
 set width [expr {$die_x1 - $die_x0}]
 set height [expr {$die_y1 - $die_y0}]
-check "outline" {abs($width / $height - $target_aspect) <= $aspect_tolerance} \
-  [format "die %.2f x %.2f um, ratio %.3f, long axis west to east" $width $height [expr {$width / $height}]]
+check "outline" {abs($width / $height - $target_aspect) <= $aspect_tolerance && abs($width - $target_width) <= $outline_tolerance
+                 && abs($height - $target_height) <= $outline_tolerance} \
+  [format "die %.3f x %.3f um against %s x %s, ratio %.3f, long axis west to east" $width $height $target_width \
+    $target_height [expr {$width / $height}]]
 
 # Corridor from the through-bus pins
 set corridor_y0 1e9
@@ -228,6 +237,10 @@ proc pin_edge {inst} {
   return [expr {$west > $east ? "west" : "east"}]
 }
 set lane_width [expr {($core_x1 - $core_x0) / 4.0}]
+if {$::env(LANE_SLICE_WIDTH) ne ""} {
+  set lane_width $::env(LANE_SLICE_WIDTH)
+}
+set middle_gap [expr {max(0.0, $core_x1 - $core_x0 - 4 * $lane_width)}]
 set halo $::env(MACRO_HALO)
 set faults {}
 set lanes_seen {}
@@ -265,7 +278,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend lanes_seen $lane
-  set slice_x0 [expr {$core_x0 + $lane * $lane_width}]
+  set slice_x0 [expr {$core_x0 + $lane * $lane_width + ($lane >= 2 ? $middle_gap : 0.0)}]
   set slice_x1 [expr {$slice_x0 + $lane_width}]
   set toward [expr {$middle < ($slice_x0 + $slice_x1) / 2.0 ? "east" : "west"}]
   if {$x0 < $slice_x0 - $flush_tolerance || $x1 > $slice_x1 + $flush_tolerance} {
@@ -274,21 +287,72 @@ foreach inst [$block getInsts] {
   if {$edge ne $toward} {
     lappend faults "$name has its pins $edge, away from the logic of lane $lane"
   }
-  if {$lane % 2 == 0 && abs($slice_x1 - $x1) > $halo + $flush_tolerance} {
-    lappend faults "$name not on the east boundary of its slice"
-  }
-  if {$lane % 2 == 1 && abs($x0 - $slice_x0) > $halo + $flush_tolerance} {
-    lappend faults "$name not on the west boundary of its slice"
-  }
-  if {$master eq "fakeregfile_64x64" && $y0 - $core_y0 > $flush_tolerance} {
-    lappend faults "$name not at the south end of its column"
+  if {$::env(LANE_MACROS) eq "row"} {
+    if {abs($slice_x1 - $x1) > $halo + $flush_tolerance && abs($x0 - $slice_x0) > $halo + $flush_tolerance} {
+      lappend faults "$name on neither boundary of its slice"
+    }
+    if {$y0 - $core_y0 > $flush_tolerance} {
+      lappend faults "$name not at the south edge"
+    }
+  } else {
+    if {$lane % 2 == 0 && abs($slice_x1 - $x1) > $halo + $flush_tolerance} {
+      lappend faults "$name not on the east boundary of its slice"
+    }
+    if {$lane % 2 == 1 && abs($x0 - $slice_x0) > $halo + $flush_tolerance} {
+      lappend faults "$name not on the west boundary of its slice"
+    }
+    if {$master eq "fakeregfile_64x64" && $y0 - $core_y0 > $flush_tolerance} {
+      lappend faults "$name not at the south end of its column"
+    }
   }
   if {$y1 > $corridor_y0} {
     lappend faults "$name reaches into the corridor"
   }
 }
 check "macros" {[llength $faults] == 0 && [llength $lanes_seen] == 8 && [llength $buffers] == 2} \
-  [expr {[llength $faults] ? [join [lrange $faults 0 4] {; }] : "2 block buffers north, 4 lane columns south, pins toward their logic"}]
+  [expr {[llength $faults] ? [join [lrange $faults 0 4] {; }] : "2 block buffers north, 4 lanes' macros south in a $::env(LANE_MACROS), pins toward their logic"}]
+
+# Placed density of each band: the cells whose center lies in it, over its area less the macros and their halos
+set frontend_y0 [expr {$core_y1 - $::env(FRONTEND_HEIGHT)}]
+set lanes_y1 [expr {$frontend_y0 - $::env(CORRIDOR_HEIGHT)}]
+set bands [list lanes $core_y0 $lanes_y1 corridor $lanes_y1 $frontend_y0 front-end $frontend_y0 $core_y1]
+set band_cells [dict create lanes 0.0 corridor 0.0 front-end 0.0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  foreach {band y0 y1} $bands {
+    if {$y >= $y0 && $y < $y1} {
+      dict set band_cells $band [expr {[dict get $band_cells $band] + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+    }
+  }
+}
+set densities {}
+set over 0
+foreach {band y0 y1} $bands {
+  set free [expr {($core_x1 - $core_x0) * ($y1 - $y0)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set covered_x [expr {min($core_x1, [um [$box xMax]] + $halo) - max($core_x0, [um [$box xMin]] - $halo)}]
+    set covered_y [expr {min($y1, [um [$box yMax]] + $halo) - max($y0, [um [$box yMin]] - $halo)}]
+    if {$covered_x > 0 && $covered_y > 0} {
+      set free [expr {$free - $covered_x * $covered_y}]
+    }
+  }
+  set density [expr {100.0 * [dict get $band_cells $band] / $free}]
+  if {$band_density_max ne "" && $density > $band_density_max} {
+    incr over
+  }
+  lappend densities [format "%s %.2f to %.2f um %.1f%% (%.0f of %.0f um2)" $band $y0 $y1 $density \
+    [dict get $band_cells $band] $free]
+}
+check "bands" {$over == 0} \
+  "[join $densities {, }], [expr {$band_density_max eq "" ? "no bound set" : "bound $band_density_max%"}]"
 
 # Keep-outs: no cell in a macro halo, and a channel along each macro's pins
 set intruders 0
