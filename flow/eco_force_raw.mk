@@ -139,3 +139,39 @@ eco-force-raw-bad: $(FORCE_RAW_DEF)
 	fi
 	$(PYTHON_EXE) scripts/mask_compare.py --base $(FORCE_RAW_BASE)/$(TOP).gds --changed $(FORCE_RAW_BASE)/$(TOP).gds \
 	    --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --add-shape M3 --expect M3 --out $(FORCE_RAW_PNR)/bad/masks.txt
+
+# Name the worst setup path through the used spares, with its stages and the spares' distances, in func and bist
+# at the slow corner on the ECO's own SPEF, one session each
+FORCE_RAW_PATH_MODES ?= func bist
+FORCE_RAW_PATH_REPORT := $(FORCE_RAW_LOGS)/eco_worst_path.txt
+.PHONY: eco-worst-path
+eco-worst-path: $(FORCE_RAW_PATH_REPORT)
+
+$(FORCE_RAW_PATH_REPORT): $(FORCE_RAW_LAYOUT)/$(TOP).odb $(FORCE_RAW_LAYOUT)/$(TOP).spef $(FORCE_RAW_PNR)/eco_spares.txt \
+  flow/eco_worst_path.tcl flow/eco_paths.tcl $(PNR_SETUP) $(foreach mode,$(FORCE_RAW_PATH_MODES),constraints/$(mode).sdc)
+	@mkdir -p $(FORCE_RAW_LOGS)
+	rm -f $@.part
+	for mode in $(FORCE_RAW_PATH_MODES); do \
+	  log=$(FORCE_RAW_LOGS)/eco_worst_path_$${mode}.log; \
+	  PNR_RESULTS=$(FORCE_RAW_LAYOUT) TIMING_STAGE=$(TOP) ECO_SPARES=$(FORCE_RAW_PNR)/eco_spares.txt \
+	  PNR_SDC=constraints/$${mode}.sdc PNR_CORNERS=slow \
+	    $(call pnr_script,flow/eco_worst_path.tcl,$$log) > /dev/null \
+	    || { grep "^worst-path .*FAIL" $$log || echo "eco-worst-path: FAIL: see $$log"; exit 1; }; \
+	  grep "^worst-path " $$log >> $@.part || exit 1; \
+	done
+	mv $@.part $@
+	cat $@
+
+# Add a spare that the layout lacks to a copy of the spare list, which must stop the path report
+.PHONY: eco-worst-path-bad
+eco-worst-path-bad: $(FORCE_RAW_LAYOUT)/$(TOP).odb $(FORCE_RAW_LAYOUT)/$(TOP).spef $(FORCE_RAW_PNR)/eco_spares.txt \
+  flow/eco_worst_path.tcl
+	@mkdir -p $(FORCE_RAW_PNR)/bad
+	{ cat $(FORCE_RAW_PNR)/eco_spares.txt; echo "missing NAND2 $(SPARE_PREFIX)missing"; } > $(FORCE_RAW_PNR)/bad/eco_spares.txt
+	if PNR_RESULTS=$(FORCE_RAW_LAYOUT) TIMING_STAGE=$(TOP) ECO_SPARES=$(FORCE_RAW_PNR)/bad/eco_spares.txt \
+	  PNR_SDC=constraints/func.sdc PNR_CORNERS=slow \
+	    $(call pnr_script,flow/eco_worst_path.tcl,$(FORCE_RAW_PNR)/bad/eco_worst_path.log) > /dev/null; then \
+	  echo "eco-worst-path: FAIL: a spare list with a missing spare passed"; exit 1; \
+	fi
+	grep "^worst-path .*FAIL: .*$(SPARE_PREFIX)missing" $(FORCE_RAW_PNR)/bad/eco_worst_path.log
+	@echo "eco-worst-path: the missing spare stopped the report, as expected"
