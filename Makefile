@@ -193,6 +193,12 @@ power-sources: $(BUMP_DEF:.def=.odb)
 # make of its own
 ci: lint model-test ci-grade
 	$(fresh_make) GRADE=1g SIGNOFF_CI_CHECKS=lock,design,bench ECO_CI_CHECKS=lock,design,bench ci-grade
+	$(fresh_make) GRADE=compact SIGNOFF_CI_CHECKS=lock,design ECO_CI_CHECKS=lock,design ci-compact
+
+# The compact derivative has the 850 MHz grade's netlist and bench, so its CI compares the netlist, checks its lock
+# and design files and those of its ECO, and places it for the floorplan check
+.PHONY: ci-compact
+ci-compact: ci-grade-folders netlist-identity signoff-ci check-floorplan signoff-eco-ci
 
 .PHONY: ci-grade ci-grade-folders signoff-eco-ci
 ci-grade: ci-grade-folders signoff-ci check-floorplan equivalence signoff-early signoff-eco-ci

@@ -162,7 +162,11 @@ check-floorplan: $(PNR_RESULTS)/4_place.odb
 	$(call check_floorplan_run,$(PNR_PLACED_DEF),$(PNR_LOGS)/check_floorplan.log)
 
 # Run every M6 strap of a copy of the placed layout to the die's west and east edges, over the through-bus pins,
-# which must fail the corridor rule and the pins' access
+# which must fail the corridor rule and the pins' access. Check the placed layout against the other design's outline
+# and starting utilization, which must fail both rules, and where a band bound is set, move every cell placed in the
+# corridor band of a copy into the lane band, which must fail the bound.
+CHECK_OTHER_OUTLINE ?= $(if $(filter compact,$(GRADE)),DIE_WIDTH=197.154 DIE_HEIGHT=131.49 CORE_ASPECT=1.5 \
+    CORE_UTILIZATION=53,DIE_WIDTH=216.0 DIE_HEIGHT=108.0 CORE_ASPECT=2.0 CORE_UTILIZATION=59)
 CHECK_FLOORPLAN_BAD := $(BUILD)/check_floorplan
 check-floorplan-bad: $(PNR_RESULTS)/4_place.odb
 	@mkdir -p $(CHECK_FLOORPLAN_BAD)
@@ -175,6 +179,26 @@ check-floorplan-bad: $(PNR_RESULTS)/4_place.odb
 	grep '^FAIL corridor straps' $(CHECK_FLOORPLAN_BAD)/straps_to_edges.log
 	grep '^FAIL pin access' $(CHECK_FLOORPLAN_BAD)/straps_to_edges.log
 	@echo "check-floorplan: the straps run over the pins failed, as expected"
+	if $(CHECK_OTHER_OUTLINE) $(call check_floorplan_run,$(PNR_PLACED_DEF),$(CHECK_FLOORPLAN_BAD)/other_outline.log) \
+	    > /dev/null; then echo "check-floorplan: FAIL: the layout passed the other design's outline"; exit 1; fi
+	grep '^FAIL outline' $(CHECK_FLOORPLAN_BAD)/other_outline.log
+	grep '^FAIL starting utilization' $(CHECK_FLOORPLAN_BAD)/other_outline.log
+	@echo "check-floorplan: the other design's outline and starting utilization failed, as expected"
+ifneq ($(BAND_DENSITY_MAX),)
+	lanes_y0=$$(awk 'BEGIN {printf "%.0f", ($(DIE_HEIGHT) - $(CORE_MARGIN) - $(FRONTEND_HEIGHT) - $(CORRIDOR_HEIGHT)) * 1000}'); \
+	corridor=$$(awk 'BEGIN {printf "%.0f", $(CORRIDOR_HEIGHT) * 1000}'); \
+	awk -v y0=$$lanes_y0 -v height=$$corridor '/^COMPONENTS/ {in_components = 1} /^END COMPONENTS/ {in_components = 0} \
+	  in_components && match($$0, /\+ PLACED \( [0-9]+ [0-9]+ \)/) { \
+	    split(substr($$0, RSTART, RLENGTH), field, " "); \
+	    if (field[5] >= y0 && field[5] < y0 + height) { \
+	      $$0 = substr($$0, 1, RSTART - 1) "+ PLACED ( " field[4] " " field[5] - height " )" substr($$0, RSTART + RLENGTH) } } \
+	  {print}' $(PNR_PLACED_DEF) > $(CHECK_FLOORPLAN_BAD)/corridor_in_lanes.def
+	! cmp -s $(PNR_PLACED_DEF) $(CHECK_FLOORPLAN_BAD)/corridor_in_lanes.def
+	if $(call check_floorplan_run,$(CHECK_FLOORPLAN_BAD)/corridor_in_lanes.def,$(CHECK_FLOORPLAN_BAD)/corridor_in_lanes.log) \
+	    > /dev/null; then echo "check-floorplan: FAIL: the corridor's cells in the lane band passed"; exit 1; fi
+	grep '^FAIL bands' $(CHECK_FLOORPLAN_BAD)/corridor_in_lanes.log
+	@echo "check-floorplan: the corridor's cells moved into the lane band failed the band bound, as expected"
+endif
 
 # Clock tree
 export CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_R

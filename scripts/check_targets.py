@@ -9,7 +9,6 @@ from pathlib import Path
 import spare_cells
 
 SLVT_SHARE_MAX = 35.0
-OUTLINE_RATIO = 1.5
 OUTLINE_TOLERANCE = 0.03
 GROUPS = 4
 GROUP_SPREAD_MAX = 5.0
@@ -82,6 +81,7 @@ def main():
     parser.add_argument("--chains", required=True, type=Path)
     parser.add_argument("--spare-prefix", required=True, help="name prefix of the spare cells")
     parser.add_argument("--unchained-flops", required=True, type=int, help="flops outside the chains, spares aside")
+    parser.add_argument("--aspect", required=True, type=float, help="the design's outline ratio, width over height")
     parser.add_argument("--expect-miss", metavar="TARGET", help="pass only if this target is missed")
     arguments = parser.parse_args()
     print(f"targets: reading {arguments.layout} and {arguments.chains}", flush=True)
@@ -105,10 +105,10 @@ def main():
     ratio = width / height
     west = bus["cap_in"] and max(abs(x - die[0]) for x in bus["cap_in"]) < 1.0
     east = bus["cap_out"] and max(abs(x - die[2]) for x in bus["cap_out"]) < 1.0
-    rows.append(("outline", f"{OUTLINE_RATIO:g}:1, long axis west-east",
+    rows.append(("outline", f"{arguments.aspect:g}:1, long axis west-east",
                  f"{width:.2f} x {height:.2f} um, {ratio:.3f}:1, through-bus "
                  f"{'west to east' if west and east else 'not on the west and east edges'}",
-                 abs(ratio - OUTLINE_RATIO) <= OUTLINE_TOLERANCE and width > height and bool(west and east)))
+                 abs(ratio - arguments.aspect) <= OUTLINE_TOLERANCE and width > height and bool(west and east)))
 
     # Flop counts of the stagger groups
     spread = 100.0 * (max(counts) - min(counts)) / max(counts) if max(counts) else 100.0

@@ -68,7 +68,7 @@ scan-sim-spare-bad: $(PNR_PLACED_NETLIST) $(PNR_CHAINS)
 .PHONY: targets-check targets-check-final targets-check-bad
 
 targets_check_run = $(PYTHON) scripts/check_targets.py --spare-prefix $(SPARE_PREFIX) \
-    --unchained-flops $(SCAN_UNCHAINED_FLOPS)
+    --unchained-flops $(SCAN_UNCHAINED_FLOPS) --aspect $(CORE_ASPECT)
 
 targets-check: $(PNR_PLACED_DEF) $(PNR_CHAINS)
 	$(targets_check_run) --def $(PNR_PLACED_DEF) --chains $(PNR_CHAINS)
@@ -77,7 +77,9 @@ targets-check-final: $(PNR_LAYOUT)/eremurus_txc.def $(PNR_CHAINS)
 	$(targets_check_run) --def $(PNR_LAYOUT)/eremurus_txc.def --chains $(PNR_CHAINS)
 
 # Swap every RVT and LVT cell of a copy of the placed layout for its SLVT twin, which must miss the SLVT share,
-# and put a spare flop of another copy to use outside the chains, which must miss the count outside them
+# put a spare flop of another copy to use outside the chains, which must miss the count outside them, and hold the
+# layout to the other design's outline ratio (the product's 1.5:1 and the derivative's 2:1), which it must miss
+TARGETS_OTHER_ASPECT := $(if $(filter compact,$(GRADE)),1.5,2.0)
 targets-check-bad: $(PNR_PLACED_DEF) $(PNR_CHAINS)
 	@mkdir -p $(BUILD)/targets
 	sed -E 's/(_ASAP7_75t_)(R|L) /\1SL /' $(PNR_PLACED_DEF) > $(BUILD)/targets/all_slvt.def
@@ -87,6 +89,8 @@ targets-check-bad: $(PNR_PLACED_DEF) $(PNR_CHAINS)
 	! cmp -s $(PNR_PLACED_DEF) $(BUILD)/targets/spare_in_use.def
 	$(targets_check_run) --def $(BUILD)/targets/spare_in_use.def --chains $(PNR_CHAINS) \
 	    --expect-miss "flops outside the chains"
+	$(PYTHON) scripts/check_targets.py --spare-prefix $(SPARE_PREFIX) --unchained-flops $(SCAN_UNCHAINED_FLOPS) \
+	    --aspect $(TARGETS_OTHER_ASPECT) --def $(PNR_PLACED_DEF) --chains $(PNR_CHAINS) --expect-miss outline
 
 # Static IR drop of each stagger group's shift window, on the final layout, and as an estimate on the placed one
 .PHONY: shift-ir shift-ir-placed shift-ir-bad
