@@ -44,6 +44,36 @@ eremurus_txc_1g_force_raw,setup_slack_ns,0.025823
 eremurus_txc_1g_force_raw,synth_cells,62007
 eremurus_txc_1g_force_raw,timed_endpoints,178860
 eremurus_txc_1g_force_raw,wire_length_um,557516
+eremurus_txc_compact,bench_block_cycles,192
+eremurus_txc_compact,cell_area_um2,12999.1
+eremurus_txc_compact,core_area_um2,22632.8
+eremurus_txc_compact,die_area_um2,23328
+eremurus_txc_compact,excepted_endpoints,452
+eremurus_txc_compact,exceptions,18
+eremurus_txc_compact,hold_slack_ns,0.008977
+eremurus_txc_compact,logic_and_clock_power_mw,21.4089
+eremurus_txc_compact,max_delays_ns,1.176
+eremurus_txc_compact,period_ns,1.176
+eremurus_txc_compact,power_mw,65.5345
+eremurus_txc_compact,setup_slack_ns,0.162453
+eremurus_txc_compact,synth_cells,60103
+eremurus_txc_compact,timed_endpoints,178852
+eremurus_txc_compact,wire_length_um,524601
+eremurus_txc_compact_force_raw,bench_block_cycles,192
+eremurus_txc_compact_force_raw,cell_area_um2,12999.1
+eremurus_txc_compact_force_raw,core_area_um2,22632.8
+eremurus_txc_compact_force_raw,die_area_um2,23328
+eremurus_txc_compact_force_raw,excepted_endpoints,452
+eremurus_txc_compact_force_raw,exceptions,18
+eremurus_txc_compact_force_raw,hold_slack_ns,0.008977
+eremurus_txc_compact_force_raw,logic_and_clock_power_mw,21.4111
+eremurus_txc_compact_force_raw,max_delays_ns,1.176
+eremurus_txc_compact_force_raw,period_ns,1.176
+eremurus_txc_compact_force_raw,power_mw,65.5367
+eremurus_txc_compact_force_raw,setup_slack_ns,0.094967
+eremurus_txc_compact_force_raw,synth_cells,61731
+eremurus_txc_compact_force_raw,timed_endpoints,178860
+eremurus_txc_compact_force_raw,wire_length_um,525011
 eremurus_txc_force_raw,bench_block_cycles,192
 eremurus_txc_force_raw,cell_area_um2,13030
 eremurus_txc_force_raw,core_area_um2,25218.6
