@@ -434,12 +434,25 @@ What each run changed:
   8 threads, in a fresh clone of the release 1.4 commit 42f187f, with the digests of pnr-25, pnr-24, eco-08 and
   eco-07; the same clone built both bases with ``CLOCK_POWER_RELEASE=1.3`` with release 1.3's digests. Sign-off runs
   signoff-24 to signoff-27 judged them with the release bars (`signoff-24`_).
+- pnr-28 and eco-11: the compact derivative of release 1.5 in the 216 x 108 um slot and its ECO, built in
+  ``build/compact`` with the layout scripts of commit 5b1a721 and 8 threads. Sign-off runs signoff-28 and signoff-29
+  judged them and wrote their record rows (`pnr-28-compact-derivative`_).
+- pnr-e13 to pnr-e16: probes of the tree builder on pnr-28's placement, in scratch folders with 8 threads, to the
+  tree: the stitching's scan enable fix switched off (pnr-e13, the same placement and tree as pnr-28), and every
+  10th, 7th and 13th scan flop moved by one to three sites (pnr-e14 to pnr-e16). None was taken
+  (`pnr-28-compact-derivative`_).
+- eco-09 and eco-10, again: the worst setup path through the spares, named by ``make ECO=force_raw eco-worst-path``
+  on their layouts, and the same on eco-11 (`eco-09-worst-path`_).
+- pnr-29, eco-12, pnr-30, eco-13, pnr-31 and eco-14: ``make pnr-final`` and the ECO stage of the derivative, the
+  850 MHz grade and the 1 GHz grade, one after the other with 8 threads, in a fresh clone of the release 1.5 commit
+  17e87d8, with the digests of pnr-28, eco-11, pnr-25, eco-08, pnr-24 and eco-07. Sign-off runs signoff-30 and
+  signoff-31 judged the derivative's two with the release bars (`signoff-30`_).
 
 Record rows
 -----------
 
 ``runs/signoff.csv`` holds the figures that the record check compares each configuration with. Its rows were
-written with ``--record`` by these runs, on the layouts that release 1.4 ships:
+written with ``--record`` by these runs, on the layouts that releases 1.4 and 1.5 ship:
 
 .. list-table::
    :header-rows: 1
@@ -459,6 +472,12 @@ written with ``--record`` by these runs, on the layouts that release 1.4 ships:
    * - ``eremurus_txc_1g_force_raw``
      - eco-07, 1 GHz ECO on pnr-24
      - signoff-21
+   * - ``eremurus_txc_compact``
+     - pnr-28, compact derivative's base
+     - signoff-28
+   * - ``eremurus_txc_compact_force_raw``
+     - eco-11, its ECO on pnr-28
+     - signoff-29
 
 Until release 1.4 the bases' rows were those of pnr-17 and pnr-15, and the ECOs' those of signoff-12 and signoff-13.
 
@@ -488,6 +507,9 @@ Until release 1.4 the bases' rows were those of pnr-17 and pnr-15, and the ECOs'
 .. _signoff-24: signoff-24.rst
 .. _power-02-gate-merging: power-02-gate-merging.rst
 .. _eco-01-force-raw: eco-01-force-raw.rst
+.. _pnr-28-compact-derivative: pnr-28-compact-derivative.rst
+.. _eco-09-worst-path: eco-09-worst-path.rst
+.. _signoff-30: signoff-30.rst
 
 Time of each stage
 ------------------

@@ -1,5 +1,5 @@
-eco-09 and eco-10: the worst setup path through the spares
-==========================================================
+eco-09, eco-10 and eco-11: the worst setup path through the spares
+==================================================================
 
 The metal-only ECO ``force_raw`` costs the 850 MHz grade 92.1 ps of setup slack at SS in func and bist, from +156.0
 ps on its base (pnr-26) to +63.9 ps on eco-09, and the 1 GHz grade 0.5 ps, from +26.3 ps (pnr-27) to +25.8 ps on
@@ -452,6 +452,51 @@ the lane's own ``done_over`` flop on the base. A later ECO could put the two nea
 successor behind a second buffer, so that the flop's QN drives only buffers and the read-back NOR2, and give each far
 lane a buffer of its own in a spare cluster on its side. The path keeps 88 ps more than the grade's worst path, so
 this grade needs neither now.
+
+Compact derivative: the same read-back XOR2 (eco-11)
+---------------------------------------------------
+
+On the compact derivative, the ECO costs 67.5 ps of setup at SS in func and bist, from +162.5 ps on its base
+(pnr-28, signoff-28) to +95.0 ps on eco-11 (signoff-29), which keeps 45 ps over the +50 ps goal. The worst path is
+the 850 MHz grade's: from ``u_ring_crossing.core_addr[4]`` to ``u_ring_crossing.answer_data[1]/D`` through the ring
+read multiplexer and the read-back spare ``spare_56_xor2_0`` (role gate14), in sign-off and in this stage, which
+gives +85.8 ps in func and +86.6 ps in bist (``make GRADE=compact ECO=force_raw eco-worst-path``). Its stages, with
+the launch clock at 487.6 ps, the data at 1507.3 ps and a required time of 1593.2 ps (cell and wire delay in ps,
+then the distance to the next cell in um):
+
+.. code-block:: text
+
+    no driver pin (input -> output)                         master                spare          cell  wire  next
+     1 u_ring_crossing.core_addr[4]$_DFFE_PP_/CLK->QN v    SDFHx1_ASAP7_75t_R    -             100.9   0.0   0.8
+     2 _064273_/A->Y ^                                     INVx1_ASAP7_75t_R     -              20.1   0.0   0.3
+     3 _064508_/B->Y ^                                     AND4x1_ASAP7_75t_R    -              61.3   0.1   1.0
+     4 _064509_/A->Y v                                     INVx1_ASAP7_75t_R     -              39.6   0.2   0.7
+     5 _073758_/A->Y v                                     OR3x1_ASAP7_75t_R     -              75.3   0.1   0.5
+     6 _084128_/B->Y v                                     OR2x2_ASAP7_75t_R     -              47.5   0.0   0.3
+     7 _090839_/B3->Y v                                    AO332x1_ASAP7_75t_R   -              61.1   0.0   0.5
+     8 _090840_/A2->Y v                                    AO33x2_ASAP7_75t_R    -              65.6   0.1   0.6
+     9 _090841_/A3->Y v                                    AO332x1_ASAP7_75t_L   -              50.2   0.0   0.7
+    10 _090842_/A3->Y v                                    AO32x1_ASAP7_75t_SL   -              32.0   0.0   0.5
+    11 _090843_/A3->Y v                                    AO332x1_ASAP7_75t_L   -              49.8   0.0   0.6
+    12 _090844_/A2->Y v                                    AO331x1_ASAP7_75t_L   -              42.8   0.0   0.4
+    13 _094257_/A2->Y v                                    AO331x1_ASAP7_75t_L   -              42.6   0.0   0.3
+    14 _094258_/A3->Y v                                    AO32x1_ASAP7_75t_R    -              48.2   0.0   0.3
+    15 _094259_/B2->Y v                                    AO32x1_ASAP7_75t_L    -              36.0   0.0   0.4
+    16 _094260_/B->Y v                                     AO21x1_ASAP7_75t_L    -              25.8   0.0   0.3
+    17 _094261_/A1->Y v                                    AO221x1_ASAP7_75t_L   -              42.3   0.5   8.6
+    18 spare_56_xor2_0/A->Y ^                              XOR2x2_ASAP7_75t_R    gate14:XOR2    59.4   0.5   8.1
+    19 _094262_/C1->Y ^                                    OA331x1_ASAP7_75t_L   -              43.2   0.1   0.5
+    20 _094263_/A2->Y ^                                    OA21x2_ASAP7_75t_L    -              29.0   0.0   0.4
+    21 _094264_/B->Y v                                     AOI21x1_ASAP7_75t_R   -              13.1   0.0   0.4
+    22 _096773_/B->Y v                                     OR2x2_ASAP7_75t_L     -              31.8   0.0   0.6
+
+The spare stands at (139.0, 28.8) um, 8.6 um from ``_094261_``, which drives it over 8.4 um of wire, and 8.1 um
+from ``_094262_``, which it drives over 8.7 um. The decode of the ``CTRL`` address for the read-back taps no net of
+this path, so the path's second net keeps its base load. The XOR2 cell takes 59.4 ps and its wires 1.0 ps, and the
+rising edge that it passes into ``_094262_`` (an ``OA331x1`` here) costs the stages after it less than in eco-09. The
+next paths through the spares start at the new flop and end at lane 0's and lane 1's ``slot_words``, with +169 ps and
+more. What limits the path is again the read multiplexer, the base's own worst path, with the read-back spliced in
+late.
 
 Checks and what was not run
 ---------------------------

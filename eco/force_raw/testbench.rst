@@ -248,3 +248,25 @@ netlist with ``scripts/force_raw_bench.py`` alone. Those runs started from unkno
 These runs were made in the working checkout after the release 1.4 commit, on layouts with the release's digests.
 The clean-checkout release run of release 1.4 (signoff-24 to signoff-27) ran the 14 runs of each grade from
 unknown values only, all passing.
+
+.. list-table:: Runs of the release 1.5 run on all three changes, from all five starts
+   :header-rows: 1
+
+   * - netlist
+     - what was run
+     - result
+   * - synthesized and final, 850 MHz (eco-13)
+     - the 7 runs on each from each of the 5 starts at 1.176 ns
+     - all 70 pass, each in 0.8 to 13.9 s, 380 s in all
+   * - synthesized and final, 1 GHz (eco-14)
+     - the 7 runs on each from each of the 5 starts at 1.0 ns
+     - all 70 pass, each in 1.1 to 13.9 s, 377 s in all
+   * - synthesized and final, compact derivative (eco-12)
+     - the 7 runs on each from each of the 5 starts at 1.176 ns
+     - all 70 pass, each in 0.7 to 11.1 s, 339 s in all
+
+The release 1.5 run made these in a fresh clone of its commit 17e87d8, on layouts with the digests of eco-08,
+eco-07 and eco-11: ``make eco-force-raw-bench ECO=force_raw`` for each grade, the two side by side, and the same
+runs for the derivative among the stage checks of its sign-off (``make signoff-eco GRADE=compact ECO=force_raw``).
+The compact derivative's ECO has the 850 MHz grade's synthesized netlist of the change, so its runs on that netlist
+repeat the 850 MHz grade's.
