@@ -332,3 +332,69 @@ parasitics and workload activity. Its ids are P1 to P4.
      - the clock slew check at TT
      - passes: 37.9 ps at 850 MHz and 42.0 ps at 1 GHz at TT, with 1,602 and 1,579 leaf buffers below the gates
        and the bar on gate sizes kept (signoff-24, signoff-26)
+
+Compact derivative
+------------------
+
+The plan's section on the compact derivative of release 1.5 was reviewed against the requirements and the whole
+plan, with its heights, band areas, utilization, bump positions and pin tracks recomputed from release 1.4's layout
+and the macros' LEF sizes. Its ids are C1 to C5. The status gives the derivative's runs: layout run pnr-28 with
+sign-off runs signoff-28 and signoff-29, and the release run signoff-30 and signoff-31 on pnr-29 and eco-12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - With 1.08 um core margins, bands of 24 + 30 + 54 um leave the lanes 52.9 um of core height, 11,316 um2
+       against release 1.4's 14,899 um2, for the same eight macros, at least 9,300 registers and the packer, ring
+       node and BIST controller. That band would route at about 83%, and four slices of 54 um exceed the 213.84 um
+       core and leave no middle for the packer.
+     - serious
+     - The bands are sized from release 1.4's placed cell area by unit, none above 70% at placement. The corridor
+       is placement area and takes the index maps and context formers; the lane macros stand side by side at the
+       south edge in slices of 48 um, which leave 21.84 um in the middle. The floorplan check reports each band's
+       density and fails the derivative above 70%.
+     - the floorplan check's band densities, the trial global route, and the derivative's routed sign-off
+     - passes: bands at 63.0%, 66.3% and 66.3% at placement, no global route overflow, and SIGNOFF PASS of the
+       base and the ECO (pnr-28, signoff-28 and signoff-29; ``runs/pnr-28-compact-derivative.rst``)
+   * - C2
+     - The floorplan check held every layout to 1.5:1 and 53% starting utilization, so it would fail the
+       derivative's 2:1 outline and 59% at every landing, or be loosened by hand.
+     - serious
+     - The check reads the outline, the starting utilization and the band bounds from each design's own settings,
+       with the same rules. The product keeps its figures, and the locked limits of the derivative carry the slot
+       as the die area goal. The targets check reads the outline ratio the same way.
+     - the floorplan check on both designs in CI, and its bad inputs
+     - passes: both designs pass the check (18 rules each); each fails the outline and starting utilization rules
+       under the other's settings, and the derivative's copy with the corridor's cells moved into the lane band
+       fails its band bound (``make check-floorplan-bad``); the targets check likewise misses the other's ratio
+   * - C3
+     - The routed utilization was given as 69%, where 15,812 um2 of cells and macros in a 22,633 um2 core is 70%.
+     - minor
+     - The plan says 70%.
+     - the derivative's routed figures in its run record
+     - passes: 69.7% at the final layout in the flow's count and 70.2% in the sign-off's (pnr-28, signoff-28)
+   * - C4
+     - The VDD rows at y = 4 and 104 um hold 10 of the 15 bumps, not three, and their 15 um pads overhang the die
+       by 3.5 um.
+     - minor
+     - The plan says so, and a pad feeds only the M9 straps inside the die.
+     - the bump feed points of the derivative's grid, and its IR checks
+     - passes: 15 VDD bumps with 204 feed points and 8 VSS bumps with 154, every bump over a strap of its rail
+       (``make GRADE=compact power-sources``); static drop 1.06% VDD and 1.19% VSS, shift windows at most 1.56%
+       (signoff-28 and the shift-window check)
+   * - C5
+     - 24 + 30 + 54 um is the whole 108 um die, with nothing left for the 1.08 um core margins at the north and
+       south edges.
+     - minor
+     - The bands are budgeted in the 105.84 um core: 24, 30 and 51.84 um.
+     - the floorplan check's outline and band rules
+     - passes: the core is 213.84 x 105.84 um and the bands lie at 1.08 to 52.92, 52.92 to 82.92 and 82.92 to
+       106.92 um (pnr-28)

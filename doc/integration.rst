@@ -6,14 +6,15 @@ in ASAP7, with ten SRAM macros inside, a core clock of 850 MHz, a register ring 
 staggered-clock scan in four groups. The 512-bit frame-capture bus of the chip crosses it from the west edge to the
 east edge in two pipeline stages. This guide tells you how to place, supply, clock, time and test the block.
 
-Five releases are signed off; the README gives their commits and runs. Release 1.4 is the one to integrate: a new
-base of each grade that draws 12.6% (850 MHz) and 14.5% (1 GHz) less logic and clock power than release 1.3, with
-the metal-only ECO ``force_raw`` made again on it (sections Releases, spare cells and the metal-only ECO, and Clock
-insertion delay). Sign-off runs signoff-24 to signoff-27 passed every check of both bases and both ECOs with the
-release bars, in all four modes at SS, TT and FF, from a clean checkout of the release 1.4 commit 42f187f. A figure
-in this guide names its run. Where a section gives none, its figure comes from release 1.0: sign-off run signoff-03
-on layout run pnr-12, whose DEF and GDS pnr-13 and pnr-14 reproduced and signoff-04 and signoff-05 judged with the
-same figures. Those sections hold for the later releases too, unless a later section names another figure.
+Six releases are signed off; the README gives their commits and runs. Release 1.5 adds a compact derivative of the
+850 MHz block for the next chip's slot (section Compact derivative (release 1.5)). Release 1.4 is the product to
+integrate: a new base of each grade that draws 12.6% (850 MHz) and 14.5% (1 GHz) less logic and clock power than
+release 1.3, with the metal-only ECO ``force_raw`` made again on it (sections Releases, spare cells and the metal-only
+ECO, and Clock insertion delay). Sign-off runs signoff-24 to signoff-27 passed every check of both bases and both ECOs
+with the release bars, in all four modes at SS, TT and FF, from a clean checkout of the release 1.4 commit 42f187f. A
+figure in this guide names its run. Where a section gives none, its figure comes from release 1.0: sign-off run
+signoff-03 on layout run pnr-12, whose DEF and GDS pnr-13 and pnr-14 reproduced and signoff-04 and signoff-05 judged
+with the same figures. Those sections hold for the later releases too, unless a later section names another figure.
 
 Speed grades and hold margin
 ----------------------------
@@ -85,6 +86,14 @@ release 1.4 ECO views of the grade that you use. The views of release 1.3 build 
      - 1 GHz
      - release 1.4 base with the ECO ``force_raw`` in metal
      - ``make handoff GRADE=1g ECO=force_raw``, ``build/1g/eco/force_raw/handoff``
+   * - 1.5
+     - compact derivative, 850 MHz
+     - release 1.4's 850 MHz netlist in the 216 x 108 um slot
+     - ``make handoff GRADE=compact``, ``build/compact/handoff``
+   * - 1.5
+     - compact derivative, 850 MHz
+     - the derivative's base with the ECO ``force_raw`` in metal
+     - ``make handoff GRADE=compact ECO=force_raw``, ``build/compact/eco/force_raw/handoff``
 
 Each set holds the views of the next section and ``spare_cells.txt``, and builds from its release's commit. The
 release 1.4 commit also builds the release 1.2 bases with ``CLOCK_POWER_RELEASE=1.3`` on make's command line, which
@@ -151,6 +160,81 @@ file of the ECO carries it. The mask layers that differ between a base's GDS and
 spares' pins are reached and the touched nets run. Every base layer below M1 (active, poly, gate and contact
 layers, implants and wells) is the same, so a 1.3 mask set reuses every base mask of 1.2, and a mask set of the
 release 1.4 ECO every base mask of the release 1.4 base.
+
+Compact derivative (release 1.5)
+--------------------------------
+
+Release 1.5 adds the compact derivative ``eremurus_txc_compact`` for the next chip's slot. It is the 850 MHz block of
+release 1.4, the same netlist, constraints, modes, clocks, scan groups and spare cluster kinds, laid out again in an
+outline of 216.000 x 108.000 um (23,328 um2, 2:1), with the ECO ``force_raw`` made on its base in metal. Its function,
+registers, ports, port budgets and timing exceptions are those of release 1.4's 850 MHz ECO configuration, and
+everything in this guide holds for it except the figures of this section. The product stays release 1.4, unchanged.
+Integrate the derivative's ECO views (``make handoff GRADE=compact ECO=force_raw``). Sign-off runs signoff-30 and
+signoff-31 passed every check of its base and ECO with the release bars, in all four modes at SS, TT and FF, from a
+clean checkout of the release 1.5 commit 17e87d8.
+
+Place the derivative in its north orientation only, with its origin at the lower-left corner. The through-bus
+crosses it from west to east along the long axis, the input stream enters on the north edge and the output stream,
+the ring, the clocks, the resets and the test ports leave on the south edge.
+
+.. list-table:: Pins of the derivative, in um from its lower-left corner (layout run pnr-29)
+   :header-rows: 1
+
+   * - pins
+     - edge and layer
+     - position
+   * - ``cap_in_data``, ``cap_in_valid``
+     - west, M4 and M6
+     - y = 53.44 to 82.33
+   * - ``cap_out_data``, ``cap_out_valid``
+     - east, M4 and M6, each bit on the track and layer of its west pin
+     - y = 53.44 to 82.33
+   * - ``in_t*``
+     - north, M5
+     - x = 97.02 to 118.91
+   * - ``out_t*``
+     - south, M5
+     - x = 97.98 to 110.75
+   * - ``scan_*``, ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``test_mode``
+     - south, M5
+     - x = 110.84 to 117.85
+   * - ``ring_in_*``, ``ring_out_*``
+     - south, M5
+     - x = 134.46 to 148.09
+
+The bump lattice is the product's, centered on the derivative's die: VDD bumps at (xc + 50i, yc + 50j) and VSS
+bumps at (xc + 25 + 50i, yc + 25 + 50j) with (xc, yc) = (108, 54) um. Align the derivative with your lattice in this
+way, because its IR results hold only for these bumps.
+
+.. list-table:: Bumps over the derivative, in um from its lower-left corner
+   :header-rows: 1
+
+   * - rail
+     - x
+     - y
+     - bumps
+   * - VDD
+     - 8, 58, 108, 158, 208
+     - 4, 54, 104
+     - 15
+   * - VSS
+     - 33, 83, 133, 183
+     - 29, 79
+     - 8
+
+The ten VDD bumps at y = 4 and 104 um lie 4 um from the south and north edges, so their 15 um pads overhang the die by
+3.5 um. The abstract's pin under such a bump covers only the M9 straps inside the die. The workload draws 65.5 mW, of
+which the macros take 44.1 mW, with a static drop of 1.06% on VDD and 1.19% on VSS, and the shift windows drop at most
+1.56% (signoff-30 and the shift-window check of pnr-29).
+
+The clock reaches the derivative's registers at a mean of 449 ps at SS, 317 ps at TT and 242 ps at FF in func mode,
+with 35 ps of skew over the registers. The port registers lie within 14 ps of the mean at every corner. The timing
+models give ``clk`` paths of 361.7 to 485.4 ps at SS and 190.2 to 256.2 ps at FF, and the ring clock reaches its
+registers in about 200 ps at SS and 105 ps at FF (signoff-30 and the hand-off of pnr-29).
+
+The derivative keeps +9.0 ps of hold at FF and +162.5 ps of setup at SS on its base, and +95.0 ps on its ECO, whose
+worst path runs through the read-back spare of ``CTRL[1]`` (``runs/eco-09-worst-path.rst``). Its 16 used spares
+and 912 spare cells in all are listed in ``spare_cells.txt``.
 
 Hand-off views
 --------------
@@ -458,6 +542,11 @@ change the tree. The ring clock reaches its registers in 180 to 200 ps at SS and
      - 292 ps
      - 221 ps
      - signoff-26
+   * - 1.5, compact derivative
+     - 449 ps
+     - 317 ps
+     - 242 ps
+     - signoff-30
 
 The skew over the block's registers is 37 ps at 850 MHz and 31 ps at 1 GHz in release 1.4 (33 and 36 ps in release
 1.3). The port registers lie within 23 ps of the mean at every corner: the widest is a ring output register in
@@ -611,7 +700,41 @@ Each model is written from the final layout and its parasitics with the function
 corner alone, and without input drivers. A model written with several corners loaded would give the fast view the slow
 clock-to-output, and a driver on the clock port would be counted into every arc, where your tree drives that port.
 Setup and hold arcs count from the clock at the block's ``clk`` and ``ring_clk`` ports, so the hold time of an input
-includes the block's clock latency, up to about 290 ps at SS in layout run pnr-12. The models leave out the following.
+includes the block's clock latency. The table gives the longest and shortest clock path of ``clk`` to a register that
+each model holds, from the hand-off views of each layout that you may integrate, and the mean arrival that the port
+budgets count from (section Clock insertion delay). The ECO does not change the tree, and its models give the same
+paths within 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - clock path at SS
+     - clock path at FF
+     - mean arrival at SS
+     - runs
+   * - release 1.0, 850 MHz
+     - up to about 290 ps
+     - not recorded
+     - not recorded
+     - pnr-12, signoff-03
+   * - release 1.4, 850 MHz
+     - 365.9 to 488.0 ps
+     - 194.6 to 254.7 ps
+     - 457 ps
+     - pnr-26, signoff-24
+   * - release 1.4, 1 GHz
+     - 305.5 to 447.4 ps
+     - 161.1 to 236.4 ps
+     - 419 ps
+     - pnr-27, signoff-26
+   * - release 1.5, compact derivative
+     - 361.7 to 485.4 ps
+     - 190.2 to 256.2 ps
+     - 449 ps
+     - pnr-29, signoff-30
+
+The models leave out the following.
 
 * The bounded paths of the ring crossing, and the false paths to ``scan_out``. The models still give ``scan_out`` a
   clock-to-output arc, which is false in functional mode.

@@ -799,3 +799,149 @@ as goals (``logic_and_clock_power_mw`` and the two setup slacks).
 Every setting is selectable by grade. ``CLOCK_POWER_RELEASE=1.3`` on make's command line gives a grade release
 1.3's settings, and its base then builds with release 1.3's digests from the same commit, because unset settings
 leave synthesis and the tree builder as they were.
+
+Compact derivative in a 2:1 outline (release 1.5)
+-------------------------------------------------
+
+The next chip gives the block a slot of 216.000 x 108.000 um (23,328 um2, 2:1), 10.0% less area than the
+197.15 x 131.49 um outline of releases 1.0 to 1.4. The through-bus still crosses it from west to east along the long
+axis, the input stream enters on the north edge, and the output stream and ring leave on the south edge. The
+derivative ``eremurus_txc_compact`` is the 850 MHz block of release 1.4 laid out again in that slot. It synthesizes
+the RTL frozen at 6dfa507 with release 1.4's 850 MHz settings, so its netlist is byte for byte that of release 1.4's
+850 MHz base (``make GRADE=compact netlist-identity``). Constraints, modes, clocks, scan groups, the stagger
+structure, the tree settings and the spare cluster kinds are release 1.4's, and the ECO ``force_raw`` is made on its
+base by the same stage and patches. ``GRADE=compact`` selects it. Its settings file ``flow/grade_compact.mk`` takes
+the 850 MHz grade's file whole and adds only floorplan settings, each a setting of the same scripts whose default is
+release 1.4's value, so the product's four layouts still build with their digests.
+
+Outline
+~~~~~~~
+
+The die is 4,000 sites of 0.054 um by 400 rows of 0.27 um. With the release's core margin of 1.08 um on each side the
+core is 213.84 x 105.84 um (22,633 um2). The synthesized netlist holds 10,236 um2 of cells and 2,782 um2 of macros,
+57.5% of that core, and 13,366 um2 (59.1%) once the scan flops are swapped in. Layout added what it added in release
+1.4, so the derivative routes at 69.7% (layout run pnr-28), against 62.7% in the product's outline. The outline and
+the 59% starting utilization are set by the slot. The product keeps its 1.5:1 outline and 53%, and the floorplan check
+reads each design's own figures (``DIE_WIDTH``, ``DIE_HEIGHT``, ``CORE_ASPECT``, ``CORE_UTILIZATION``) with the same
+rules: the die within 0.01 um of the settings, the ratio within 0.03 and the starting utilization within two points.
+
+Bands
+~~~~~
+
+The slot takes 23.5 um of height. The front-end band keeps 24 um, because the block buffers are 21.6 um high, and the
+corridor keeps 30 um, because the 513 through-bus pins of each edge need 28.2 um on M4 and M6 at every second track.
+The lane band is left with 51.84 um of the 105.84 um core, where release 1.4 had 75.33 um. The lanes' logic cannot
+shrink with it, so the bands are sized from release 1.4's placed cell area by unit and the corridor band is placement
+area. The table gives each unit's placed area in release 1.4's 850 MHz base (``scripts/unit_area.py`` on pnr-25's
+placement, which names a cell that synthesis flattened by the unit of most of its neighbors) and the band that the
+plan gives it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - placed um2, pnr-25
+     - band in the derivative
+   * - input stage, classifier, mapper, order table, reject source
+     - 1,962
+     - front end
+   * - index maps (four lanes)
+     - 4,501
+     - about 70% in the corridor, 15% in each of the other bands
+   * - context formers
+     - 366
+     - corridor
+   * - through-bus stages 1 and 2
+     - 549
+     - corridor, in their edge columns
+   * - coders, bit writers, output writers, macro collars
+     - 4,013
+     - lanes
+   * - packer, registers, ring node and crossing, BIST controller, clocks and resets
+     - 681
+     - lanes, in the middle of the south edge
+   * - spare cells, taps, cells left unassigned
+     - 365
+     - by area, over all bands
+
+The index maps and the context formers suit the corridor best: the mapper writes the maps from the north and the
+formers read them from the south, so their wires run mostly up and down, while the through-bus takes 513 of the
+corridor's 1,055 horizontal M4 and M6 tracks. Each band's free area is its area less the macros and their halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height
+     - free um2
+     - planned um2
+     - planned density
+     - placed density, pnr-28
+   * - front end
+     - 24.00 um
+     - 4,275
+     - 2,718
+     - 63.6%
+     - 66.3%
+   * - corridor
+     - 30.00 um
+     - 6,415
+     - 4,188
+     - 65.3%
+     - 66.3%
+   * - lanes
+     - 51.84 um
+     - 8,466
+     - 5,530
+     - 65.3%
+     - 63.0%
+
+The placer, which spreads the cells at a target density of 65%, put more of the index maps in the front-end band
+(2,316 um2, next to the mapper) and some of the lanes' bit and output writers in the corridor, and kept every band
+under the 70% bound. The floorplan check reports each band's placed density in both designs and fails the derivative
+above 70% (``BAND_DENSITY_MAX``); the product has no such bound and its bands read 54.8%, 60.8% and 56.8%. The trial
+global route of pnr-28 ended with no overflow, and 102 edges over the capacity that the layer adjustment leaves, all
+with free tracks, against 143 in pnr-25.
+
+No blockage reserves the bus's tracks, which the router takes as it routes the bus with the rest. On pnr-28's routed
+layout the bus and the other nets together hold at most 647 of the 1,055 horizontal tracks at any of five cuts across
+the corridor (``scripts/corridor_tracks.py``), so the bus was never short of tracks.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+A lane's context table and output buffer stacked in a column need 33.6 + 28.0 um and a halo, which the lane band no
+longer holds. Each lane's two macros therefore stand side by side at the south edge (``LANE_MACROS = row``), one on
+each side of its slice, with their M4 pins facing the lane's logic between them. The slices are 48 um wide
+(``LANE_SLICE_WIDTH``), so 21.84 um stay free in the middle of the south edge for the packer, the ring node and the
+BIST controller. Lanes 0 and 1, and lanes 2 and 3, stand back to back on their common boundary, as the columns did,
+and the output buffers of lanes 1 and 2 flank the middle, where the packer reads them. The context tables of lanes
+0 and 3 stand flush with the west and east edges. The floorplan script places each macro by query from the slice
+bounds, and moves it by whole sites until no M5 track crosses its pins, as before.
+
+The south pins go where no macro stands (``SOUTH_PINS = free``). The script cuts the macros, their halos and their
+pin channels out of the middle half of the south edge. The output stream and the clock and test pins share the free
+stretch nearest the center, and the ring pins take the nearest other stretch that holds them. The north pins, the
+through-bus pins and the stage columns are placed as in the product.
+
+Grid
+~~~~
+
+The grid keeps its straps, pitches and bump lattice. Centered on the 216 x 108 um die, the VDD lattice gives 15
+positions, at x = 8, 58, 108, 158 and 208 um and y = 4, 54 and 104 um. The ten bumps of the north and south rows lie
+4 um from those edges, so their 15 um pads overhang the die by 3.5 um and feed only the M9 straps inside it, at 204
+feed points in all. The VSS lattice, offset by (25, 25) um, gives 8 positions at x = 33, 83, 133 and 183 um and
+y = 29 and 79 um, with 154 feed points. Every point of the die then lies within 36 um of a VDD bump and 44 um of a
+VSS bump. The workload draws about the same power in 10% less area, and release 1.4's drops (1.39% VDD, 1.26% VSS
+at the workload, 1.60% in a shift window) leave room under the 2.4% and 3% limits, but both are measured on the
+derivative's grid by the sign-off's IR check and the shift-window check.
+
+Targets
+~~~~~~~
+
+The derivative holds every locked limit of the 850 MHz grade, with the die area goal set to the slot (23,300 to
+23,330 um2), and carries release 1.4's goals on its base and its ECO: logic and clock at most 22.0 mW and setup at
+SS in func and bist of at least +50 ps. Clock slew at the registers stays within 60 ps at TT, the port registers
+within the plan's budget of the mean clock arrival, every band within 70% at placement, and routing ends with no
+overflow and no DRC or router marker. If the slot could not be closed after three well-founded attempts, the
+derivative would be reported with its best layout and the height that it needs; the first trial closed it.
