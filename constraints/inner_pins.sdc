@@ -1,10 +1,10 @@
 # Inner pins found by name
 
-# Output pin of the root clock gate of stagger group k
+# Output pins of the root clock gate of stagger group k and of its clones in the layout
 proc stagger_gate_output {group} {
     set gate [get_cells -hierarchical -filter {ref_name =~ ICG*} u_clock_reset.g_group*${group}*]
-    if {[llength $gate] != 1} {
-        error "expected one clock gate of stagger group $group below u_clock_reset, found [llength $gate]"
+    if {[llength $gate] == 0} {
+        error "found no clock gate of stagger group $group below u_clock_reset"
     }
     get_pins -of_objects $gate -filter {direction == output}
 }

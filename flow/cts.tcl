@@ -51,7 +51,8 @@ proc registers_below {net} {
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   set master [[$inst getMaster] getName]
-  if {!([string match ICG* $master] && [string match $::env(STAGGER_GATE_CELLS) $name]) && ![string match $::env(RING_CLOCK_MUX_CELL) $name]} {
+  set root_gate [expr {[string match ICG* $master] && [string match $::env(STAGGER_GATE_CELLS) $name]}]
+  if {!($root_gate && $::env(CLOCK_TREE) eq "builder") && ![string match $::env(RING_CLOCK_MUX_CELL) $name]} {
     continue
   }
   set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
@@ -70,14 +71,20 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# Build the trees of the four groups and the ring clock
-# A grade may give the tree a slew aim at the registers (CTS_MAX_SLEW, ps) in place of the libraries' pace.
-set tree_options [list -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW)]
-if {$::env(CTS_MAX_SLEW) ne ""} {
-  lappend tree_options -max_slew $::env(CTS_MAX_SLEW)
+# Build the trees of the four groups and the ring clock by the tree builder, or build the designed distribution
+# A grade may give the tree builder a slew aim at the registers (CTS_MAX_SLEW, ps) in place of the libraries' pace.
+if {$::env(CLOCK_TREE) eq "builder"} {
+  set tree_options [list -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW)]
+  if {$::env(CTS_MAX_SLEW) ne ""} {
+    lappend tree_options -max_slew $::env(CTS_MAX_SLEW)
+  }
+  clock_tree_synthesis {*}$tree_options
+  estimate_parasitics -placement
+} elseif {$::env(CLOCK_TREE) eq "designed"} {
+  source $flow_dir/clock_distribution.tcl
+} else {
+  error "CLOCK_TREE is $::env(CLOCK_TREE), not builder or designed"
 }
-clock_tree_synthesis {*}$tree_options
-estimate_parasitics -placement
 
 # Hang each macro clock pin on the tree net of its own group that leads the group's registers by the
 # wanted advance, a long wire to the net counted against it
@@ -201,6 +208,9 @@ foreach entry $macro_buffers {
       [string map {\\ {}} [$inst getName]] [[$iterm getMTerm] getName] [string map {\\ {}} [$buffer getName]] \
       [[[$buffer findITerm A] getNet] getName] [pin_arrival $iterm] $latency]
   }
+}
+if {$::env(CLOCK_TREE) eq "designed"} {
+  source $flow_dir/clock_pads.tcl
 }
 report_clock_skew
 report_area "clock tree"

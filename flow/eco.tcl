@@ -29,7 +29,8 @@ if {"setup" in $::env(ECO_REPAIR)} {
 }
 repair_hold
 
-# Pad the ring inputs to a wider hold margin, in the rounds of the sign-off modes
+# Pad the ring inputs to a wider hold margin, in the rounds of the sign-off modes, and the scan inputs where the
+# flow's settings name them
 # Their budgets count from the register nearest the mean clock arrival. At the fast corner the sign-off's own
 # extraction chose one 6 ps earlier than this session did on the 1 GHz layout with spare cells, so in capture the
 # ring inputs, whose registers take group 3's clock through the test clock mux, read 3.5 ps of hold there against

@@ -201,6 +201,35 @@ ifneq ($(BAND_DENSITY_MAX),)
 endif
 
 # Clock tree
+# The designed distribution (designed), or the tree builder's tree of releases 1.0 to 1.5 (builder)
+export CLOCK_TREE ?= designed
+export CLOCK_CLONE_MIN_REGISTERS ?= 200
+export CLOCK_ROOT_BUFFER ?= BUFx24_ASAP7_75t_R
+export CLOCK_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_R
+export CLOCK_CLONE_GATE ?= ICGx4_ASAP7_75t_R
+export CLOCK_SPINE_SETBACK ?= 2
+export CLOCK_GATE_DIRECT_MAX ?= 8
+export CLOCK_GATE_BUFFER ?= BUFx12f_ASAP7_75t_R
+export CLOCK_LEAF_FANOUT ?= 16
+export CLOCK_LEAF_BUFFER ?= BUFx4_ASAP7_75t_R
+export CLOCK_WIDE_LEAF_BUFFER ?= BUFx8_ASAP7_75t_R
+export CLOCK_CLUSTER_SPAN ?= 20
+export CLOCK_GATE_DIRECT_SPAN ?= 12
+export CLOCK_TRIM_BUFFERS ?= BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
+    BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CLOCK_TRIM_TOLERANCE ?= 8
+export CLOCK_BRANCH_FANOUT ?= 12
+export CLOCK_TOP_FANOUT ?= 12
+export CLOCK_BRANCH_BUFFER ?= BUFx12f_ASAP7_75t_R
+export CLOCK_CLONE_BUFFER ?= BUFx16f_ASAP7_75t_R
+export CLOCK_RING_PIN_BUFFER ?= BUFx8_ASAP7_75t_R
+export CLOCK_RING_TOP_FANOUT ?= 24
+export CLOCK_PAD_BUFFER ?= BUFx2_ASAP7_75t_R
+export CLOCK_PAD_STEP ?= 15
+export CLOCK_PAD_ROUNDS ?= 12
+export CLOCK_LEAF_PAD_ROUNDS ?= 4
+export CLOCK_TARGET_LATENCY ?=
+export CLOCK_LATENCY_HEADROOM ?= 15
 export CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_R
 export CTS_BUFFERS ?= BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 export CTS_MAX_SKEW ?= 40
@@ -216,7 +245,8 @@ export ECO_SLEW_MARGIN ?= 10
 pnr-cts: $(PNR_RESULTS)/5_cts.odb
 
 $(PNR_RESULTS)/5_cts.odb: PNR_CORNERS = slow fast
-$(PNR_RESULTS)/5_cts.odb: $(PNR_RESULTS)/4_place.odb flow/cts.tcl $(PNR_SETUP)
+$(PNR_RESULTS)/5_cts.odb: $(PNR_RESULTS)/4_place.odb flow/cts.tcl flow/clock_distribution.tcl flow/clock_pads.tcl \
+  $(PNR_SETUP)
 	$(call pnr_script,flow/cts.tcl,$(PNR_LOGS)/5_cts.log)
 
 # Routing, ECO and final views
@@ -248,7 +278,9 @@ $(PNR_RESULTS)/6_route.odb: $(PNR_RESULTS)/6_1_global_route.odb flow/route.tcl $
 # session with both corners misjudges hold at the ports, whose delays count from a register's clock pin.
 ECO_MODES ?= shift capture func bist
 ECO_CORNERS ?= fast slow
-export ECO_PORT_HOLD_PORTS ?= ring_in_*
+# The designed clock distribution pads the scan inputs as well: on its first 850 MHz ECO the end of scan_in[15] kept
+# 5.1 ps of hold at FF in capture after the metal change, under the 6 ps goal.
+export ECO_PORT_HOLD_PORTS ?= $(if $(filter designed,$(CLOCK_TREE)),ring_in_* scan_in*,ring_in_*)
 export ECO_PORT_HOLD_MARGIN ?= 17
 export ECO_PORT_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
 ECO_MODE_SDC = $(foreach mode,$(ECO_MODES),constraints/$(mode).sdc)

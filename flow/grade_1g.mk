@@ -21,3 +21,7 @@ export CTS_BUFFERS ?= BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx
 else ifneq ($(CLOCK_POWER_RELEASE),1.3)
 $(error CLOCK_POWER_RELEASE=$(CLOCK_POWER_RELEASE) is not a release's clock power setting: use 1.4 or 1.3)
 endif
+
+# Designed clock distribution: the clones' target latency at the slow corner, at the clock stage, 15 ps above the
+# slowest clone's first build (417.7 ps)
+export CLOCK_TARGET_LATENCY ?= 433

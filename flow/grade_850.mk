@@ -18,3 +18,7 @@ export SCAN_ENABLE_KEEP_TREE ?= 1
 else ifneq ($(CLOCK_POWER_RELEASE),1.3)
 $(error CLOCK_POWER_RELEASE=$(CLOCK_POWER_RELEASE) is not a release's clock power setting: use 1.4 or 1.3)
 endif
+
+# Designed clock distribution: the clones' target latency at the slow corner, at the clock stage, 15 ps above the
+# slowest clone's first build (424.9 ps)
+export CLOCK_TARGET_LATENCY ?= 440

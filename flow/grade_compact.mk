@@ -1,5 +1,9 @@
 # Layout settings of the compact derivative, ahead of the flow's defaults
 
+# Designed clock distribution: the clones' target latency at the slow corner, at the clock stage, 15 ps above the
+# slowest clone's first build (392.4 ps), ahead of the 850 MHz grade's
+export CLOCK_TARGET_LATENCY ?= 408
+
 # The derivative is the 850 MHz grade, with its synthesis and clock power settings, laid out again in the next
 # chip's slot
 include flow/grade_850.mk

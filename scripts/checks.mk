@@ -142,3 +142,4 @@ hold-cost-bad: $(PNR_LAYOUT)/eremurus_txc.def
 	  echo "hold-cost: the power table without total_w failed, as expected"; \
 	fi
 include scripts/clock_power.mk
+include scripts/clock_probes.mk

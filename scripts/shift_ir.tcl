@@ -75,7 +75,8 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
-# Find each stagger gate and the memories that its clock reaches through buffers and inverters
+# Find each stagger gate, with its clones in the designed distribution, and the memories that their clocks reach
+# through buffers and inverters
 proc clock_sinks {net} {
   set found {}
   set nets [list $net]
@@ -102,15 +103,15 @@ proc clock_sinks {net} {
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[string match ICG* [[$inst getMaster] getName]] && [regexp {u_clock_reset\.g_group\[(\d)\]} $name -> group]} {
-    set gate($group) [sta::db_to_sta_pin [$inst findITerm GCLK]]
-    set macros($group) [clock_sinks [[$inst findITerm GCLK] getNet]]
+    lappend gate($group) [sta::db_to_sta_pin [$inst findITerm GCLK]]
+    lappend macros($group) {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
   }
 }
 foreach group $groups {
   if {![info exists gate($group)] || [llength $flops($group)] == 0} {
     error "stagger group $group has no clock gate or no flops"
   }
-  puts "shift-ir: group $group: [llength $flops($group)] flops, [llength $macros($group)] memories"
+  puts "shift-ir: group $group: [llength $gate($group)] gates, [llength $flops($group)] flops, [llength $macros($group)] memories"
 }
 
 # Write the bump sources of each rail: 15 um pads on a 50 um lattice about the die's center, VSS offset
