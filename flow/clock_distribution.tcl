@@ -294,42 +294,97 @@ foreach iterm $trunk_loads {
   puts "[plain_name $inst]/[[$iterm getMTerm] getName] on the trunk's column $letter"
 }
 
-# Make the clones of each root gate, the root gate itself as the clone of its largest region
-# A clone takes the root gate's enable and a test enable tied low as the root gate's is. Clones are a stronger
-# gate than the root gate that synthesis keeps, because a clone drives the top of its tree across its region.
-set clones [dict create]
-foreach key [lsort [dict keys $clone_points]] {
-  lassign $key group region
-  lassign [dict get $clone_points $key] x y
-  set root [dict get $root_gates $group]
-  set largest [lindex [lsort -command [list apply {{group a b} {
-    global weights
-    expr {[dict get $weights "$group $b"] - [dict get $weights "$group $a"]}
-  }} $group] [lmap candidate [dict keys $clone_points] {expr {[lindex $candidate 0] == $group ? [lindex $candidate 1] : [continue]}}]] 0]
-  if {$region eq $largest} {
-    set clone $root
-    $clone swapMaster [[ord::get_db] findMaster $::env(CLOCK_CLONE_GATE)]
-    [$clone findITerm CLK] disconnect
-    $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    set gated_net [[$clone findITerm GCLK] getNet]
-  } else {
-    lassign [new_driver $::env(CLOCK_CLONE_GATE) [$root getName]_$region $x $y] clone gated_net
-    [$clone findITerm ENA] connect [[$root findITerm ENA] getNet]
-    set test_net [[$root findITerm SE] getNet]
-    set test_driver [$test_net getFirstOutput]
-    if {$test_driver ne "NULL" && [string match TIE* [[[$test_driver getInst] getMaster] getName]]} {
-      set tie [odb::dbInst_create $block [[$test_driver getInst] getMaster] [$root getName]_${region}_tie]
-      $tie setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $tie setPlacementStatus PLACED
-      set test_net [odb::dbNet_create $block [$root getName]_${region}_tie_net]
-      [output_of $tie] connect $test_net
+# Find each group's memories, from the root gate that their clock pins hung on
+set macro_groups [dict create]
+foreach inst [dict keys $macro_clocks] {
+  set pins [dict get $macro_clocks $inst]
+  set group ""
+  foreach candidate [dict keys $root_gates] {
+    if {[[[dict get $root_gates $candidate] findITerm GCLK] getNet] eq [lindex $pins 0 1]} {
+      set group $candidate
     }
-    [$clone findITerm SE] connect $test_net
   }
-  [$clone findITerm CLK] connect [dict get $tap_nets $region]
-  $gated_net setSigType CLOCK
-  dict set clones $key [list $clone $gated_net]
+  if {$group eq ""} {
+    error "the clock pins of [plain_name $inst] hung on no root gate"
+  }
+  dict set macro_groups $inst $group
 }
+
+# Make the clones of each root gate, and keep the root gate itself for the group's memories
+# The sign-off's comparison of the final netlist with the RTL follows a memory's clock pin to the root gate by its
+# name, and memories behind clones failed it (runs/pnr-32-designed-clock.rst). The root gate therefore stands at the
+# middle of its group's memories and drives only their clock buffers, one beside each memory, and is padded to the
+# registers' target less the memories' advance. A group without memories keeps its root gate as the clone of its
+# largest region. A clone takes the root gate's enable and a test enable tied low as the root gate's is. Clones and
+# root gates are a stronger gate than the one that synthesis keeps, because each drives the top of a tree across
+# its region.
+set clones [dict create]
+set memory_gates [dict create]
+set memory_buffers [dict create]
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_CLONE_GATE)]
+foreach group [lsort [dict keys $root_gates]] {
+  set root [dict get $root_gates $group]
+  $root swapMaster $gate_master
+  [$root findITerm CLK] disconnect
+  set memories [lmap inst [dict keys $macro_groups] {expr {[dict get $macro_groups $inst] == $group ? $inst : [continue]}}]
+  set regions [lmap key [dict keys $clone_points] {expr {[lindex $key 0] == $group ? [lindex $key 1] : [continue]}}]
+  if {[llength $memories] > 0} {
+    set points [lmap inst $memories {concat $inst [center_of $inst]}]
+    lassign [mean_point $points] x y
+    $root setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set root_net [[$root findITerm GCLK] getNet]
+    $root_net setSigType CLOCK
+    set column [nearest $taps $x $y]
+    [$root findITerm CLK] connect [dict get $column_nets $column]
+    foreach inst $memories {
+      set pins [dict get $macro_clocks $inst]
+      set box [[lindex $pins 0 0] getBBox]
+      lassign [new_driver $::env(MACRO_CLOCK_BUFFER) macro_clock_buffer_[dict size $memory_buffers] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] buffer net
+      foreach entry $pins {
+        [lindex $entry 0] connect $net
+      }
+      [$buffer findITerm A] connect $root_net
+      dict set memory_buffers $inst $buffer
+      dict lappend memory_gates $group {*}[lmap entry $pins {lindex $entry 0}]
+    }
+    dict set clones "$group memories" [list $root $root_net]
+    puts [format "root gate of group %s at (%.1f, %.1f) on column %s, for %d memories" $group $x $y $column \
+      [llength $memories]]
+    set largest ""
+  } else {
+    set largest [lindex [lsort -command [list apply {{group a b} {
+      global weights
+      expr {[dict get $weights "$group $b"] - [dict get $weights "$group $a"]}
+    }} $group] $regions] 0]
+  }
+  foreach region $regions {
+    set key "$group $region"
+    lassign [dict get $clone_points $key] x y
+    if {$region eq $largest} {
+      set clone $root
+      $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      set gated_net [[$clone findITerm GCLK] getNet]
+    } else {
+      lassign [new_driver $::env(CLOCK_CLONE_GATE) [$root getName]_$region $x $y] clone gated_net
+      [$clone findITerm ENA] connect [[$root findITerm ENA] getNet]
+      set test_net [[$root findITerm SE] getNet]
+      set test_driver [$test_net getFirstOutput]
+      if {$test_driver ne "NULL" && [string match TIE* [[[$test_driver getInst] getMaster] getName]]} {
+        set tie [odb::dbInst_create $block [[$test_driver getInst] getMaster] [$root getName]_${region}_tie]
+        $tie setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $tie setPlacementStatus PLACED
+        set test_net [odb::dbNet_create $block [$root getName]_${region}_tie_net]
+        [output_of $tie] connect $test_net
+      }
+      [$clone findITerm SE] connect $test_net
+    }
+    [$clone findITerm CLK] connect [dict get $tap_nets $region]
+    $gated_net setSigType CLOCK
+    dict set clones $key [list $clone $gated_net]
+  }
+}
+set macro_clocks [dict create]
 puts "clones: [dict size $clones] of the four root gates"
 
 # Build a tree of fixed levels below a net, from its sinks {iterm x y height}
@@ -452,30 +507,6 @@ foreach key [lsort [dict keys $clone_sinks]] {
   dict set local_trees $key [list $height $buffers $registers $top]
   puts [format "clone of group %s in %s: %d registers, %d sinks, %d levels, %d buffers, %d at the top" \
     {*}$key $registers [llength $items] $height $buffers $top]
-}
-
-# Hang each memory's clock pins on the clone of its group in its region, or the group's nearest clone
-foreach inst [dict keys $macro_clocks] {
-  set pins [dict get $macro_clocks $inst]
-  set group ""
-  foreach candidate [dict keys $root_gates] {
-    if {[[[dict get $root_gates $candidate] findITerm GCLK] getNet] eq [lindex $pins 0 1]} {
-      set group $candidate
-    }
-  }
-  if {$group eq ""} {
-    error "the clock pins of [plain_name $inst] hung on no root gate"
-  }
-  set box [[lindex $pins 0 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set key "$group [region_of $x $y]"
-  if {![dict exists $clones $key]} {
-    set key [nearest [dict filter $clone_points key "$group *"] $x $y]
-  }
-  set clone_net [lindex [dict get $clones $key] 1]
-  dict set macro_clocks $inst [lmap entry $pins {list [lindex $entry 0] $clone_net}]
-  puts "[plain_name $inst] on the clone of group $key"
 }
 
 # Legalize the new cells and time the clocks as built

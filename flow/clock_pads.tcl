@@ -10,12 +10,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
-proc clone_arrivals {gated_net} {
-  global ring_registers
+# A root gate that drives the memories is measured at their clock pins.
+proc clone_arrivals {key} {
+  global ring_registers clones memory_gates
   set arrivals {}
-  foreach register [registers_below $gated_net] {
-    if {![dict exists $ring_registers $register]} {
-      lappend arrivals [pin_arrival [$register findITerm CLK]]
+  if {[lindex $key 1] eq "memories"} {
+    foreach iterm [dict get $memory_gates [lindex $key 0]] {
+      lappend arrivals [pin_arrival $iterm]
+    }
+  } else {
+    foreach register [registers_below [lindex [dict get $clones $key] 1]] {
+      if {![dict exists $ring_registers $register]} {
+        lappend arrivals [pin_arrival [$register findITerm CLK]]
+      }
     }
   }
   set sorted [lsort -real $arrivals]
@@ -72,12 +79,18 @@ set pads [dict create]
 set first [dict create]
 foreach key [dict keys $clones] {
   dict set pads $key 0
-  dict set first $key [clone_arrivals [lindex [dict get $clones $key] 1]]
+  dict set first $key [clone_arrivals $key]
 }
-set slowest [tcl::mathfunc::max {*}[lmap {key arrivals} $first {lindex $arrivals 0}]]
+set slowest [tcl::mathfunc::max {*}[lmap {key arrivals} $first {expr {[lindex $key 1] eq "memories" ? [continue] : [lindex $arrivals 0]}}]]
 set target $::env(CLOCK_TARGET_LATENCY)
 if {$target eq ""} {
   set target [expr {$slowest + $::env(CLOCK_LATENCY_HEADROOM)}]
+}
+
+# Aim the root gates of the memories at the target less the memories' advance
+proc key_target {key} {
+  global target
+  return [expr {[lindex $key 1] eq "memories" ? $target - $::env(MACRO_CLOCK_ADVANCE) : $target}]
 }
 puts [format "clone pads: slowest clone %.1f ps before padding, target %.1f ps" $slowest $target]
 if {$slowest > $target} {
@@ -91,7 +104,7 @@ set means [dict map {key arrivals} $first {lindex $arrivals 0}]
 for {set round 0} {$round < $::env(CLOCK_PAD_ROUNDS)} {incr round} {
   set added 0
   foreach key [dict keys $clones] {
-    if {[dict get $means $key] < $target - $::env(CLOCK_PAD_STEP) / 2.0} {
+    if {[dict get $means $key] < [key_target $key] - $::env(CLOCK_PAD_STEP) / 2.0} {
       add_pad $key
       incr added
     }
@@ -101,11 +114,11 @@ for {set round 0} {$round < $::env(CLOCK_PAD_ROUNDS)} {incr round} {
   }
   estimate_parasitics -placement
   set previous $means
-  set means [dict map {key arrivals} $means {lindex [clone_arrivals [lindex [dict get $clones $key] 1]] 0}]
+  set means [dict map {key arrivals} $means {lindex [clone_arrivals $key] 0}]
 }
 set removed 0
 foreach key [dict keys $clones] {
-  if {[dict get $pads $key] > 1 && [dict get $means $key] > $target + $::env(CLOCK_PAD_STEP) / 2.0} {
+  if {[dict get $pads $key] > 1 && [dict get $means $key] > [key_target $key] + $::env(CLOCK_PAD_STEP) / 2.0} {
     remove_pad $key
     incr removed
   }
@@ -117,7 +130,8 @@ puts "clone pads: [tcl::mathop::+ {*}[dict values $pads]] pads after $round roun
 
 # Trim each buffer that drives registers to the target by its size
 # A buffer whose registers arrive early steps down one size, a late one up, for a few rounds. Sizes keep the
-# distribution's cells and levels as they are.
+# distribution's cells and levels as they are. A buffer never steps below the floor of its load, because a BUFx5
+# that drove 49 registers gave them 83 ps of slew at TT, over the 60 ps limit.
 set trim_masters $::env(CLOCK_TRIM_BUFFERS)
 set tolerance $::env(CLOCK_TRIM_TOLERANCE)
 set leaf_drivers {}
@@ -148,10 +162,16 @@ for {set round 0} {$round < 4} {incr round} {
     if {$index < 0} {
       continue
     }
+    set floor 0
+    foreach {loads master} $::env(CLOCK_TRIM_FLOORS) {
+      if {[llength $arrivals] > $loads} {
+        set floor [lsearch -exact $trim_masters $master]
+      }
+    }
     set step 0
     if {$mean > $target + $tolerance && $index < [llength $trim_masters] - 1} {
       set step 1
-    } elseif {$mean < $target - $tolerance && $index > 0} {
+    } elseif {$mean < $target - $tolerance && $index > $floor} {
       set step -1
     }
     if {$step == 0 || ([dict exists $steps $inst] && [dict get $steps $inst] != $step)} {
@@ -222,8 +242,14 @@ set registers 0
 set buffers 0
 set pad_count 0
 foreach key [lsort [dict keys $clones]] {
+  lassign [clone_arrivals $key] mean earliest latest count
+  if {[lindex $key 1] eq "memories"} {
+    puts [format "memories of group %s: %d clock pins, %d pads, arrival %.1f ps (%.1f to %.1f), %.1f ps ahead of the target" \
+      [lindex $key 0] $count [dict get $pads $key] $mean $earliest $latest [expr {$target - $mean}]]
+    incr pad_count [dict get $pads $key]
+    continue
+  }
   lassign [dict get $local_trees $key] height tree_buffers clone_registers top
-  lassign [clone_arrivals [lindex [dict get $clones $key] 1]] mean earliest latest count
   puts [format "clone of group %s in %-11s %5d registers, %d levels, %4d buffers, %d pads, arrival %.1f ps (%.1f to %.1f)" \
     {*}$key $count $height $tree_buffers [dict get $pads $key] $mean $earliest $latest]
   set all_min [expr {min($all_min, $earliest)}]
@@ -234,6 +260,7 @@ foreach key [lsort [dict keys $clones]] {
   incr pad_count [dict get $pads $key]
 }
 puts [format "distribution: %d clones, %d trunk buffers, %d local tree buffers, %d pads, %d gate buffers, %d leaf pads" \
-  [dict size $clones] [expr {1 + [dict size $column_nets]}] $buffers $pad_count $gate_buffers $leaf_pads]
+  [llength [lsearch -all -not -glob [dict keys $clones] "* memories"]] [expr {1 + [dict size $column_nets]}] $buffers \
+  $pad_count $gate_buffers $leaf_pads]
 puts [format "distribution: %d registers, mean arrival %.1f ps, %.1f to %.1f ps, skew %.1f ps at the slow corner" \
   $registers [expr {$total / $registers}] $all_min $all_max [expr {$all_max - $all_min}]]

@@ -145,9 +145,16 @@ proc tree_net_for {nets target x y} {
 }
 
 # Put a macro's clock buffer next to the driver of its tree net
-proc attach_buffer {buffer net} {
+# In the designed distribution the buffer stands beside the macro's clock pins instead, because a group's memories
+# all hang on the root gate's tree, which in group 0 lies up to 100 um from the front end's block buffers, and a
+# strong tree buffer drives that wire faster than the memory's own buffer does.
+proc attach_buffer {buffer net {pin_x ""} {pin_y ""}} {
   [$buffer findITerm A] connect $net
   lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  if {$::env(CLOCK_TREE) eq "designed" && $pin_x ne ""} {
+    set x $pin_x
+    set y $pin_y
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
@@ -180,7 +187,7 @@ foreach inst [dict keys $macro_clocks] {
   set pin_box [[lindex $pins 0 0] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  attach_buffer $buffer [tree_net_for $nets [expr {$latency - $advance}] $x $y]
+  attach_buffer $buffer [tree_net_for $nets [expr {$latency - $advance}] $x $y] $x $y
   lappend macro_buffers [list $inst $buffer $root $x $y]
 }
 
@@ -194,7 +201,7 @@ foreach entry $macro_buffers {
   set stage [expr {[pin_arrival [lindex [dict get $macro_clocks $inst] 0 0]] - [net_arrival $tree_net]}]
   set better [tree_net_for $nets [expr {$latency - $advance - $stage}] $x $y]
   if {$better ne $tree_net} {
-    attach_buffer $buffer $better
+    attach_buffer $buffer $better $x $y
   }
 }
 detailed_placement

@@ -218,6 +218,9 @@ export CLOCK_GATE_DIRECT_SPAN ?= 12
 export CLOCK_TRIM_BUFFERS ?= BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R \
     BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export CLOCK_TRIM_TOLERANCE ?= 8
+# Smallest size that a trimmed buffer may take, by the registers that it drives: a BUFx4 from 1, BUFx8 above 16 and
+# BUFx12f above 32
+export CLOCK_TRIM_FLOORS ?= 0 BUFx4_ASAP7_75t_R 16 BUFx8_ASAP7_75t_R 32 BUFx12f_ASAP7_75t_R
 export CLOCK_BRANCH_FANOUT ?= 12
 export CLOCK_TOP_FANOUT ?= 12
 export CLOCK_BRANCH_BUFFER ?= BUFx12f_ASAP7_75t_R

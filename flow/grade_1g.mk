@@ -22,6 +22,11 @@ else ifneq ($(CLOCK_POWER_RELEASE),1.3)
 $(error CLOCK_POWER_RELEASE=$(CLOCK_POWER_RELEASE) is not a release's clock power setting: use 1.4 or 1.3)
 endif
 
-# Designed clock distribution: the clones' target latency at the slow corner, at the clock stage, 15 ps above the
-# slowest clone's first build (417.7 ps)
+# Clock tree of release 1.4
+# The designed distribution left the 1 GHz grade +18.4 ps of setup at SS in func against its +25 ps goal, at the
+# capture stage's inputs, whose registers join a distant clone and carry its whole latency's OCV, so this grade keeps
+# the tree builder's tree and release 1.4's layouts (runs/pnr-32-designed-clock.rst). CLOCK_TREE=designed builds the
+# designed distribution with the clones' target latency below, 15 ps above its slowest clone's first build
+# (417.7 ps).
+export CLOCK_TREE ?= builder
 export CLOCK_TARGET_LATENCY ?= 433

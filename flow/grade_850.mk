@@ -19,6 +19,15 @@ else ifneq ($(CLOCK_POWER_RELEASE),1.3)
 $(error CLOCK_POWER_RELEASE=$(CLOCK_POWER_RELEASE) is not a release's clock power setting: use 1.4 or 1.3)
 endif
 
+# Designed clock distribution: the scan and ring inputs are padded to 30 ps of hold in the flow's rounds, not 17 ps
+# The sign-off times each input's hold from the register nearest the mean clock arrival, and on the first routed
+# 850 MHz layout of the designed distribution it took one that left scan_in[5] 1.8 ps of hold at FF in capture,
+# where the flow's rounds had seen more than 17 ps (runs/pnr-32-designed-clock.rst).
+export ECO_PORT_HOLD_MARGIN ?= $(if $(filter designed,$(CLOCK_TREE)),30,17)
+# With 30 ps the same end still fell to -0.3 ps in the flow's own timing, after the rounds of func and bist had
+# repaired slew on its net, which those modes do not time for hold, so the rounds of shift and capture come last.
+ECO_MODES ?= $(if $(filter designed,$(CLOCK_TREE)),func bist shift capture,shift capture func bist)
+
 # Designed clock distribution: the clones' target latency at the slow corner, at the clock stage, 15 ps above the
 # slowest clone's first build (424.9 ps)
 export CLOCK_TARGET_LATENCY ?= 440

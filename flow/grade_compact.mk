@@ -1,8 +1,11 @@
 # Layout settings of the compact derivative, ahead of the flow's defaults
 
 # Designed clock distribution: the clones' target latency at the slow corner, at the clock stage, 15 ps above the
-# slowest clone's first build (392.4 ps), ahead of the 850 MHz grade's
+# slowest clone's first build (392.4 ps), and the flow's 17 ps of hold at the scan and ring inputs and its order of
+# hold rounds, with which the derivative closed, all ahead of the 850 MHz grade's
 export CLOCK_TARGET_LATENCY ?= 408
+export ECO_PORT_HOLD_MARGIN ?= 17
+ECO_MODES ?= shift capture func bist
 
 # The derivative is the 850 MHz grade, with its synthesis and clock power settings, laid out again in the next
 # chip's slot

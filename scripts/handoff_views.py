@@ -816,10 +816,11 @@ def check_chains(chains, groups, netlist, path):
             if (abs(line["phase"] - group * SHIFT_PERIOD_NS) > 1e-6
                     or abs(line["period"] - GROUPS * SHIFT_PERIOD_NS) > 1e-6):
                 faults.append(f"group {group} has phase {line['phase']} and period {line['period']} ns")
-            reached = clocked_flops(netlist, line["gate"])
-            if reached is None:
-                faults.append(f"group {group}'s gate {line['gate']} is no clock gate of the netlist")
+            gate_flops = [clocked_flops(netlist, gate) for gate in line["gate"].split(",")]
+            if None in gate_flops:
+                faults.append(f"group {group}'s gates {line['gate']} hold one that is no clock gate of the netlist")
                 continue
+            reached = set().union(*gate_flops)
             stray = [flop for chain in chains if chain[1] == group for flop in chain[5] if flop not in reached]
             foreign = [flop for chain in chains if chain[1] != group for flop in chain[5] if flop in reached]
             if stray:
@@ -831,23 +832,41 @@ def check_chains(chains, groups, netlist, path):
 
 
 def root_gates(chains, netlist):
-    """The one clock gate of each group that reaches every flop of the group's chains and none of another group."""
-    instances = netlist[0]
+    """The clock gates of each group that take the ungated clock, reach flops of that group alone, and together reach
+    every flop of the group's chains: the root gate, and its clones in the designed clock distribution."""
+    instances, loads = netlist
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        for pin in CLOCK_THROUGH:
+            if pin in pins:
+                drivers[pins[pin]] = name
     members = {group: {flop for chain in chains if chain[1] == group for flop in chain[5]} for group in range(GROUPS)}
     found = {group: [] for group in range(GROUPS)}
-    for name, (master, _) in instances.items():
+    for name, (master, pins) in instances.items():
         if not master.startswith("ICG"):
+            continue
+
+        # Skip a gate whose clock comes from another gate or a mux
+        net, ungated = pins.get("CLK", ""), True
+        while net in drivers:
+            driver_master, driver_pins = instances[drivers[net]]
+            if not re.match(r"^(BUF|INV|HB)", driver_master):
+                ungated = False
+                break
+            net = driver_pins.get("A", "")
+        if not ungated:
             continue
         reached = clocked_flops(netlist, name)
         for group, flops in members.items():
             others = [other for key, other in members.items() if key != group]
-            if flops and flops <= reached and not any(reached & other for other in others):
+            if reached & flops and not any(reached & other for other in others):
                 found[group].append(name)
     for group, gates in found.items():
-        if len(gates) != 1:
-            fail(f"group {group} has {len(gates)} clock gates that clock all its chain flops and no others: "
-                 f"{gates[:4]}")
-    return {group: gates[0] for group, gates in found.items()}
+        covered = set().union(*(clocked_flops(netlist, gate) for gate in gates))
+        if not gates or not members[group] <= covered:
+            fail(f"group {group} has {len(gates)} root clock gates, which clock {len(members[group] & covered)} of its "
+                 f"{len(members[group])} chain flops and no others: {gates[:4]}")
+    return {group: sorted(gates) for group, gates in found.items()}
 
 
 def write_chains(arguments):
@@ -855,16 +874,16 @@ def write_chains(arguments):
     netlist = read_netlist(arguments.netlist)
     gates = root_gates(chains, netlist)
     lines = [f"# Scan chains and stagger groups of {DESIGN}",
-             f"# In shift, clk runs at a period of {SHIFT_PERIOD_NS:g} ns and each group's root clock gate passes "
+             f"# In shift, clk runs at a period of {SHIFT_PERIOD_NS:g} ns and each group's root clock gates pass "
              f"every {GROUPS}th edge,",
              f"# so group k is clocked at k x {SHIFT_PERIOD_NS:g} ns in every {GROUPS * SHIFT_PERIOD_NS:g} ns.",
-             "# group <k> <clock> <root clock gate> <phase ns> <period ns> <chains>",
+             "# group <k> <clock> <root clock gates, comma-separated> <phase ns> <period ns> <chains>",
              "# chain <index> <group> <scan_in> <scan_out> <length>,",
              "# then its flops in shift order, from scan_in to scan_out",
              "# Every scan flop takes SI and drives QN, so each flop inverts the shifted bit."]
     for group in range(GROUPS):
         members = [str(chain[0]) for chain in chains if chain[1] == group]
-        lines.append(f"group {group} shift_g{group} {gates[group]} {group * SHIFT_PERIOD_NS:.2f} "
+        lines.append(f"group {group} shift_g{group} {','.join(gates[group])} {group * SHIFT_PERIOD_NS:.2f} "
                      f"{GROUPS * SHIFT_PERIOD_NS:.2f} " + " ".join(members))
     for index, group, scan_in, scan_out, length, flops in chains:
         lines.append(f"chain {index} {group} {scan_in} {scan_out} {length}")

@@ -17,7 +17,7 @@ import handoff_views  # noqa: E402
 import spare_cells  # noqa: E402
 
 BENCH = ROOT / "tests/scan/tb_scan_shift.sv"
-CLOCK_GATE_MODEL = ROOT / "tests/models/ICGx1_ASAP7_75t_R.v"
+CLOCK_GATE_MODEL = ROOT / "tests/models/clock_gates.v"
 LIBERTY_GROUPS = ["AO_{vt}_TT_nldm_211120.lib.gz", "INVBUF_{vt}_TT_nldm_220122.lib.gz",
                   "OA_{vt}_TT_nldm_211120.lib.gz", "SEQ_{vt}_TT_nldm_220123.lib",
                   "SIMPLE_{vt}_TT_nldm_211120.lib.gz"]
