@@ -1,19 +1,19 @@
 name,figure,value
 eremurus_txc,bench_block_cycles,192
-eremurus_txc,cell_area_um2,13030
+eremurus_txc,cell_area_um2,12721.3
 eremurus_txc,core_area_um2,25218.6
 eremurus_txc,die_area_um2,25923.8
 eremurus_txc,excepted_endpoints,460
 eremurus_txc,exceptions,18
-eremurus_txc,hold_slack_ns,0.008876
-eremurus_txc,logic_and_clock_power_mw,21.4106
+eremurus_txc,hold_slack_ns,0.007587
+eremurus_txc,logic_and_clock_power_mw,20.1251
 eremurus_txc,max_delays_ns,1.176
 eremurus_txc,period_ns,1.176
-eremurus_txc,power_mw,65.5368
-eremurus_txc,setup_slack_ns,0.155988
+eremurus_txc,power_mw,64.2515
+eremurus_txc,setup_slack_ns,0.106235
 eremurus_txc,synth_cells,60103
-eremurus_txc,timed_endpoints,178852
-eremurus_txc,wire_length_um,551832
+eremurus_txc,timed_endpoints,178876
+eremurus_txc,wire_length_um,544634
 eremurus_txc_1g,bench_block_cycles,192
 eremurus_txc_1g,cell_area_um2,13015.7
 eremurus_txc_1g,core_area_um2,25218.6
@@ -45,47 +45,47 @@ eremurus_txc_1g_force_raw,synth_cells,62007
 eremurus_txc_1g_force_raw,timed_endpoints,178860
 eremurus_txc_1g_force_raw,wire_length_um,557516
 eremurus_txc_compact,bench_block_cycles,192
-eremurus_txc_compact,cell_area_um2,12999.1
+eremurus_txc_compact,cell_area_um2,12705.7
 eremurus_txc_compact,core_area_um2,22632.8
 eremurus_txc_compact,die_area_um2,23328
 eremurus_txc_compact,excepted_endpoints,452
 eremurus_txc_compact,exceptions,18
-eremurus_txc_compact,hold_slack_ns,0.008977
-eremurus_txc_compact,logic_and_clock_power_mw,21.4089
+eremurus_txc_compact,hold_slack_ns,0.007192
+eremurus_txc_compact,logic_and_clock_power_mw,20.6141
 eremurus_txc_compact,max_delays_ns,1.176
 eremurus_txc_compact,period_ns,1.176
-eremurus_txc_compact,power_mw,65.5345
-eremurus_txc_compact,setup_slack_ns,0.162453
+eremurus_txc_compact,power_mw,64.7398
+eremurus_txc_compact,setup_slack_ns,0.206122
 eremurus_txc_compact,synth_cells,60103
-eremurus_txc_compact,timed_endpoints,178852
-eremurus_txc_compact,wire_length_um,524601
+eremurus_txc_compact,timed_endpoints,178879
+eremurus_txc_compact,wire_length_um,517678
 eremurus_txc_compact_force_raw,bench_block_cycles,192
-eremurus_txc_compact_force_raw,cell_area_um2,12999.1
+eremurus_txc_compact_force_raw,cell_area_um2,12705.7
 eremurus_txc_compact_force_raw,core_area_um2,22632.8
 eremurus_txc_compact_force_raw,die_area_um2,23328
 eremurus_txc_compact_force_raw,excepted_endpoints,452
 eremurus_txc_compact_force_raw,exceptions,18
-eremurus_txc_compact_force_raw,hold_slack_ns,0.008977
-eremurus_txc_compact_force_raw,logic_and_clock_power_mw,21.4111
+eremurus_txc_compact_force_raw,hold_slack_ns,0.007192
+eremurus_txc_compact_force_raw,logic_and_clock_power_mw,20.6165
 eremurus_txc_compact_force_raw,max_delays_ns,1.176
 eremurus_txc_compact_force_raw,period_ns,1.176
-eremurus_txc_compact_force_raw,power_mw,65.5367
-eremurus_txc_compact_force_raw,setup_slack_ns,0.094967
+eremurus_txc_compact_force_raw,power_mw,64.7422
+eremurus_txc_compact_force_raw,setup_slack_ns,0.206231
 eremurus_txc_compact_force_raw,synth_cells,61731
-eremurus_txc_compact_force_raw,timed_endpoints,178860
-eremurus_txc_compact_force_raw,wire_length_um,525011
+eremurus_txc_compact_force_raw,timed_endpoints,178887
+eremurus_txc_compact_force_raw,wire_length_um,518114
 eremurus_txc_force_raw,bench_block_cycles,192
-eremurus_txc_force_raw,cell_area_um2,13030
+eremurus_txc_force_raw,cell_area_um2,12721.3
 eremurus_txc_force_raw,core_area_um2,25218.6
 eremurus_txc_force_raw,die_area_um2,25923.8
 eremurus_txc_force_raw,excepted_endpoints,460
 eremurus_txc_force_raw,exceptions,18
-eremurus_txc_force_raw,hold_slack_ns,0.008874
-eremurus_txc_force_raw,logic_and_clock_power_mw,21.413
+eremurus_txc_force_raw,hold_slack_ns,0.007468
+eremurus_txc_force_raw,logic_and_clock_power_mw,20.1277
 eremurus_txc_force_raw,max_delays_ns,1.176
 eremurus_txc_force_raw,period_ns,1.176
-eremurus_txc_force_raw,power_mw,65.5392
-eremurus_txc_force_raw,setup_slack_ns,0.063945
+eremurus_txc_force_raw,power_mw,64.2542
+eremurus_txc_force_raw,setup_slack_ns,0.102888
 eremurus_txc_force_raw,synth_cells,61731
-eremurus_txc_force_raw,timed_endpoints,178860
-eremurus_txc_force_raw,wire_length_um,552212
+eremurus_txc_force_raw,timed_endpoints,178884
+eremurus_txc_force_raw,wire_length_um,545030
