@@ -398,3 +398,62 @@ sign-off runs signoff-28 and signoff-29, and the release run signoff-30 and sign
      - the floorplan check's outline and band rules
      - passes: the core is 213.84 x 105.84 um and the bands lie at 1.08 to 52.92, 52.92 to 82.92 and 82.92 to
        106.92 um (pnr-28)
+
+Designed clock distribution
+---------------------------
+
+The plan's section on the designed clock distribution of release 1.6 was reviewed against the requirements and the
+whole plan, with the clones' latencies, the stability probes and the stagger enables worked through. Its ids are D1
+to D3. The status gives the layouts of release 1.6: pnr-35 and eco-15 at 850 MHz and pnr-36 and eco-16 in the
+derivative (``runs/pnr-32-designed-clock.rst``), and the 1 GHz trial pnr-34, which was not released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - A lane's clone (over 2,300 registers and two macros, three levels) and a shared unit's clone of about 64
+       registers (one level) share a tap and arrive about 86 ps apart at SS. A delay at the tap moves both, so
+       skew stays over 40 ps, a short path from the small clone into the lane loses about 40 ps of hold at FF, and
+       a register of the small clone that reads the lane's output buffer sees the macro clock 26 ps late instead of
+       60 ps early.
+     - serious
+     - Every clone is padded to one target latency, with the pad between the clone and its tree and gated with
+       it. The smallest clone takes 200 registers, and smaller sets join their group's nearest clone. Each clone's
+       arrival is reported.
+     - the clock stage's report of every clone, the sign-off's setup and hold at SS and FF, and the memories'
+       clock pins in the clock stage's log
+     - passes in part: the clones' mean arrivals lie within 20 ps (850 MHz) and 31 ps (derivative) of each other
+       at the clock stage, the memories lead the target latency by 54 to 71 ps at 850 MHz and 32 to 64 ps in the
+       derivative, and sign-off gives setup +106.2 and +206.1 ps and hold +7.6 and +7.2 ps (signoff-35,
+       signoff-36); register skew over all clones stays open at 82 and 68 ps
+   * - D2
+     - The tree builder added one level for register moves under 3 um in release 1.4, and three for sub-micron
+       moves in release 1.5. One more level (about 43 ps at SS) in the slowest local tree either pads every other
+       clone again, which moves the mean by up to 43 ps against the 10 ps limit, or leaves skew over 40 ps.
+     - serious
+     - The script fixes each local tree's levels and fanout from its sinks' counts and clusters every level itself.
+       A change in one tree is taken up by that clone's own pad, so the target latency keeps 15 ps of headroom above
+       the slowest clone's first build.
+     - the three probes at the clock stage (``make clock-probes``), with their buffer counts, levels, clone
+       arrivals and mean arrival
+     - passes: on pnr-35 and pnr-36 the probes kept every clone and level, changed the clock buffers by -0.5% to
+       +0.3% and the mean arrival by at most 0.6 ps
+   * - D3
+     - The phase counter at the top of the ungated clock launches the next count about 40 ps after its edge,
+       while a clone sees its own edge a trunk delay later (80 to 100 ps at FF). The clone latches the next
+       cycle's enable, opens one 1.25 ns cycle early in the previous group's window, and a chain that passes from
+       it into an on-time clone loses a bit.
+     - minor
+     - The phase counter hangs on a column buffer of the trunk, the tap of the clones in its column, so it is clocked
+       at the clones' own trunk arrival, and the enables are timed as 1.25 ns paths in shift, with hold at SS and FF.
+     - the shift mode's setup and hold at SS and FF in the sign-off, and the scan shift simulation of every chain on
+       the final netlist
+     - passes: shift setup +246.2 and +270.5 ps at SS, hold at least +7.6 and +7.2 ps at SS and FF (signoff-35,
+       signoff-36), and the scan shift simulation of every chain on both final netlists

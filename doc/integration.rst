@@ -6,15 +6,19 @@ in ASAP7, with ten SRAM macros inside, a core clock of 850 MHz, a register ring 
 staggered-clock scan in four groups. The 512-bit frame-capture bus of the chip crosses it from the west edge to the
 east edge in two pipeline stages. This guide tells you how to place, supply, clock, time and test the block.
 
-Six releases are signed off; the README gives their commits and runs. Release 1.5 adds a compact derivative of the
-850 MHz block for the next chip's slot (section Compact derivative (release 1.5)). Release 1.4 is the product to
-integrate: a new base of each grade that draws 12.6% (850 MHz) and 14.5% (1 GHz) less logic and clock power than
-release 1.3, with the metal-only ECO ``force_raw`` made again on it (sections Releases, spare cells and the metal-only
-ECO, and Clock insertion delay). Sign-off runs signoff-24 to signoff-27 passed every check of both bases and both ECOs
-with the release bars, in all four modes at SS, TT and FF, from a clean checkout of the release 1.4 commit 42f187f. A
-figure in this guide names its run. Where a section gives none, its figure comes from release 1.0: sign-off run
-signoff-03 on layout run pnr-12, whose DEF and GDS pnr-13 and pnr-14 reproduced and signoff-04 and signoff-05 judged
-with the same figures. Those sections hold for the later releases too, unless a later section names another figure.
+Seven releases are signed off, and the README gives their commits and runs. Release 1.6 gives the 850 MHz grade and
+the compact derivative new base layers with a designed clock distribution, which reaches the registers 16% and 20%
+sooner, with the ECO made again on each (section Clock insertion delay). Their layouts gave SIGNOFF PASS in sign-off
+runs signoff-35 to signoff-38 in the checkout that built them, not yet in a release run from a clean checkout. The
+1 GHz grade stays release 1.4. Release 1.5 adds the compact derivative of the 850 MHz block for the next chip's slot
+(section Compact derivative (release 1.5)). Release 1.4 is a new base of each grade that draws 12.6% (850 MHz) and
+14.5% (1 GHz) less logic and clock power than release 1.3, with the metal-only ECO ``force_raw`` made again on it
+(sections Releases, spare cells and the metal-only ECO, and Clock insertion delay). Sign-off runs signoff-24 to
+signoff-27 passed every check of both bases and both ECOs with the release bars, in all four modes at SS, TT and FF,
+from a clean checkout of the release 1.4 commit 42f187f. A figure in this guide names its run. Where a section gives
+none, its figure comes from release 1.0: sign-off run signoff-03 on layout run pnr-12, whose DEF and GDS pnr-13 and
+pnr-14 reproduced and signoff-04 and signoff-05 judged with the same figures. Those sections hold for the later
+releases too, unless a later section names another figure.
 
 Speed grades and hold margin
 ----------------------------
@@ -509,7 +513,9 @@ latency as clock tree path arcs, so balance your tree to them.
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4's tree aims at slower edges with smaller buffers, so its insertion delay differs from release 1.3's.
+Release 1.4's tree aims at slower edges with smaller buffers, so its insertion delay differs from release 1.3's, and
+release 1.6's designed distribution reaches the registers 16% (850 MHz) and 20% (derivative) sooner than the layouts
+that it replaces.
 Take the figures of the release that you integrate into the chip's clock budget. They are the mean arrival of
 ``clk`` at the block's registers from the ``clk`` pin in func mode, from the sign-off of each base; the ECO does not
 change the tree. The ring clock reaches its registers in 180 to 200 ps at SS and about 100 ps at FF in every release.
@@ -547,7 +553,19 @@ change the tree. The ring clock reaches its registers in 180 to 200 ps at SS and
      - 317 ps
      - 242 ps
      - signoff-30
+   * - 1.6, 850 MHz
+     - 382 ps
+     - 279 ps
+     - 219 ps
+     - signoff-35
+   * - 1.6, compact derivative
+     - 359 ps
+     - 261 ps
+     - 205 ps
+     - signoff-36
 
+In release 1.6 the shortest clock path, about 130 ps at SS, matches the trunk's arrival, where the phase counter's two
+flops hang, and the registers of the clones lie 82 ps (850 MHz) and 68 ps (derivative) apart at the clock stage.
 The skew over the block's registers is 37 ps at 850 MHz and 31 ps at 1 GHz in release 1.4 (33 and 36 ps in release
 1.3). The port registers lie within 23 ps of the mean at every corner: the widest is a ring output register in
 capture mode at 850 MHz (22 ps at SS), and the core clock's port registers in func lie within 10 ps at 850 MHz
@@ -669,13 +687,13 @@ every delay.
      - modes
      - reason
    * - paths between ``clk`` and ``ring_clk`` bounded to one core clock period
-     (1.176 ns, 1.000 ns in the 1 GHz grade) without clock latency, hold not checked
+       (1.176 ns, 1.000 ns in the 1 GHz grade) without clock latency, hold not checked
      - func, bist
      - The ring crossing holds each word from its request until the other side has taken it, and the request and
        acknowledge each pass a two-flop synchronizer. The bound lets a word settle before its request leaves the
        synchronizer.
    * - paths from ``rst_n`` and ``ring_rst_n`` bounded to one core clock period
-     (1.176 ns, 1.000 ns in the 1 GHz grade) without clock latency, hold not checked
+       (1.176 ns, 1.000 ns in the 1 GHz grade) without clock latency, hold not checked
      - every mode
      - Both resets are asynchronous and enter through synchronizers, which must see a change within one cycle.
    * - paths from ``scan_in`` and to ``scan_out`` false
@@ -733,6 +751,16 @@ paths within 0.1 ps.
      - 190.2 to 256.2 ps
      - 449 ps
      - pnr-29, signoff-30
+   * - release 1.6, 850 MHz
+     - 129.8 to 432.1 ps
+     - 84.1 to 253.5 ps
+     - 382 ps
+     - pnr-35, signoff-35
+   * - release 1.6, compact derivative
+     - 124.9 to 406.8 ps
+     - 79.5 to 240.7 ps
+     - 359 ps
+     - pnr-36, signoff-36
 
 The models leave out the following.
 
@@ -785,7 +813,8 @@ Scan and test modes
 -------------------
 
 Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``, and chains 4k to 4k+3 belong to stagger group k. Each
-group is clocked through its own root clock gate, which ``scan_chains.txt`` names. In shift you drive ``clk`` at
+group is clocked through its own root clock gate, and in release 1.6 through that gate's clones, which
+``scan_chains.txt`` names. In shift you drive ``clk`` at
 800 MHz, and the gate of group k passes every fourth edge, so each group shifts at 200 MHz and group k 1.25k ns
 after group 0. Apply ``scan_in[k]`` and sample ``scan_out[k]`` against the edges of chain k's group, within the
 2 ns budgets. Shifting n bits into every chain takes 4n ``clk`` edges.
@@ -814,9 +843,11 @@ after group 0. Apply ``scan_in[k]`` and sample ``scan_out[k]`` against the edges
      - 3.75 ns
      - 12 to 15
 
-``scan_chains.txt`` first lists each group as ``group <k> <clock> <root clock gate> <phase ns> <period ns>
-<chains>``, then each chain as ``chain <index> <group> <scan_in> <scan_out> <length>`` followed by its flops in
-shift order, from ``scan_in`` to ``scan_out``. Every scan flop drives the chain from QN, so each flop inverts the
+``scan_chains.txt`` first lists each group as ``group <k> <clock> <root clock gates> <phase ns> <period ns>
+<chains>``, with the gates comma-separated, then each chain as ``chain <index> <group> <scan_in> <scan_out>
+<length>`` followed by its flops in shift order, from ``scan_in`` to ``scan_out``. In release 1.6 a group's gates
+are its clones, which together clock its flops. The root gate itself clocks only the group's memories and is not
+listed. Every scan flop drives the chain from QN, so each flop inverts the
 shifted bit and a chain of odd length delivers the complement of its input. The chains hold 1,295 to 1,357 flops
 (pnr-12). The two flops of the phase counter are the only ones outside the chains.
 

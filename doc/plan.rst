@@ -945,3 +945,144 @@ SS in func and bist of at least +50 ps. Clock slew at the registers stays within
 within the plan's budget of the mean clock arrival, every band within 70% at placement, and routing ends with no
 overflow and no DRC or router marker. If the slot could not be closed after three well-founded attempts, the
 derivative would be reported with its best layout and the height that it needs; the first trial closed it.
+
+Designed clock distribution (release 1.6)
+-----------------------------------------
+
+Release 1.6 builds new base layers of all three layouts from the same netlists, outlines, floorplans, grids, spare
+clusters, constraints and scan groups. Only the clock stage changes, and the ECO ``force_raw`` is made again in metal
+on each new base. ``CLOCK_TREE=designed`` (the default) selects the new distribution, and ``CLOCK_TREE=builder``
+builds the tree builder's tree of releases 1.0 to 1.5, with which every earlier layout keeps its digests. The script
+is ``flow/clock_distribution.tcl``, followed by ``flow/clock_pads.tcl``, which pads and trims it. It finds every
+object by query and reports the structure level by level in the clock stage's log.
+
+Regions and trunk
+~~~~~~~~~~~~~~~~~
+
+The core is cut into three bands, as the floorplan stacks them, and four columns that follow the lane slices: twelve
+regions. In the product the columns are the four 48.75 um lane slices. In the derivative the slices are 48 um and
+the 21.84 um in the middle of the south edge is split between the two middle columns, so its columns are 48, 58.92,
+58.92 and 48 um wide. The bands are those of the floorplan (lanes, corridor, front end), so a region holds one kind
+of logic and at most a few units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - place
+     - drives
+   * - pin buffer
+     - ``BUFx24``
+     - at the ``clk`` pin on the south edge
+     - the four column buffers
+   * - column buffer
+     - ``BUFx16f``
+     - middle of its column, on the spine
+     - the clones of the column's three regions and, in one column, the phase counter
+   * - clone
+     - ``ICGx4``
+     - middle of its group's registers in the region
+     - its pads, or its local tree's top
+
+The spine runs east to west at the middle of the clones' heights, but never higher than 2 um under the corridor,
+so the trunk's horizontal runs stay out of the corridor, whose M4 and M6 tracks the through-bus holds, and each
+column buffer reaches its corridor and front-end clones on a vertical run. It lies at 72.33 um at 850 MHz, 74.09 um
+at 1 GHz and 50.92 um, the corridor's bound, in the derivative. Every clone is two strong buffers below the pin. The
+column buffers lie 77 to 163 um from the pin's buffer in the product (Manhattan distance), and the clones of one
+column 20 to 60 um from its buffer. The trunk reaches the clones within 13 to 23 ps of
+each other at the clock stage (162 to 175 ps at SS at 850 MHz, 158 to 181 ps at 1 GHz, 150 to 168 ps in the
+derivative), and the pads take up the difference.
+
+Clones
+~~~~~~
+
+Each stagger group that clocks at least 200 registers in a region gets a clone of its root gate there, with the root
+gate's enable and a test enable tied low as the root gate's is. The clones keep the root gate's name with the region
+appended, so the constraints' stagger clocks still start at ``u_clock_reset.g_group[k]``, and they now take the
+output of every gate of the group (``constraints/inner_pins.sdc``). The root gate itself drives the group's memories
+alone (section Memories' clocks). A group's registers in a region where it has
+fewer than 200 join the group's nearest clone, such as the capture stage's registers of group 3 at the west edge,
+which join group 3's clone in the second lane slice. The threshold keeps the smallest clone at about a tenth of the
+largest: 24 clones in each product grade and 27 in the derivative, from 204 to 2,431 registers.
+
+The root gate that synthesis keeps is an ``ICGx1``, whose slew passes 60 ps at TT above about 6.3 fF (design review
+P4). A clone drives its tree's top across its region, up to twelve branch buffers and 100 um of wire, so the bar on
+sizing a gate is lifted for the clones, which are ``ICGx4``. The functional gates below them keep synthesis's sizes.
+
+Local trees and pads
+~~~~~~~~~~~~~~~~~~~~
+
+Below each clone the script builds the tree level by level from the sinks' counts, so that a register's depth
+follows from how many sinks its clone has and not from where they stand. A sink stands as high as the cells between
+it and its registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink
+     - height
+     - cells below it
+   * - register
+     - 0
+     - none
+   * - functional gate with at most 8 registers within 12 um
+     - 1
+     - the gate
+   * - larger or wider functional gate
+     - 2
+     - the gate and a ``BUFx12f`` beside it
+   * - the test clock mux
+     - 4
+     - the mux, a ``BUFx16f`` and the ring's two levels
+
+The sinks of the lowest height are cut by location into clusters of 16 registers (a ``BUFx4`` each, ``BUFx8`` where a
+cluster spans more than 20 um) or 12 sinks (a ``BUFx12f``), whose inputs join the sinks of the next height, until
+every sink stands at one height and at most twelve remain for the clone. Every register of a clone then lies the same
+number of cells below it, two to four levels.
+
+Every clone is padded to one target latency for the block, with the pads between the clone and its tree, so that
+they are gated with the clone and move no other clone that shares its column. The first pad is a ``BUFx16f`` that
+drives the tree in the clone's place, the others are ``BUFx2`` cells between the clone and it, about 25 ps each at
+SS. The target is a setting of each design, the slowest clone's first build plus 15 ps of headroom, at SS with 5%
+OCV on placement wires: 440 ps at 850 MHz, 433 ps at 1 GHz and 408 ps in the derivative. A clone that a later build
+makes slower takes fewer pads and keeps the target. The buffers that drive registers are then sized one step up or
+down where their registers stand more than 8 ps from the target, never below a ``BUFx4`` for up to 16 registers, a
+``BUFx8`` for up to 32 and a ``BUFx12f`` above, so that the registers' clock slew stays within 60 ps at TT. A
+``BUFx2`` goes in front of a buffer whose registers still stand more than 15 ps early.
+
+Memories' clocks
+~~~~~~~~~~~~~~~~
+
+The sign-off compares the final netlist with the RTL, and it follows a memory's clock pin back to the clock gate of
+the RTL by name, so a memory behind a clone fails it, as the first routed derivative showed (10 of its 18 memory
+clock pins). Each group's root gate therefore stands at the middle of the group's memories, takes the clock from the
+nearest column buffer and drives one ``BUFx8`` beside each memory, which drives that memory's clock pins. It is
+padded like a clone, to the registers' target less the memories' advance of 60 ps, so that the memories capture
+before the registers that feed them, as in earlier releases. Group 0's root gate serves lane 0's two memories and the
+front end's two block buffers, about 45 to 60 um from it, and each other group's serves its lane's two.
+
+Stagger enables
+~~~~~~~~~~~~~~~
+
+The phase counter's two flops hang on the column buffer nearest them, the column of the clock pin, so they are
+clocked at the clones' own trunk arrival and launch the next count after the clones' edge. The enables reach the
+clones as 1.25 ns paths in shift, timed with hold at SS and FF by the sign-off's shift mode. The ring clock mux stays
+where it is, and the ring's tree below it is built the same way, behind a ``BUFx16f`` beside the mux, with a
+``BUFx8`` at the ``ring_clk`` pin.
+
+Targets and outcome
+~~~~~~~~~~~~~~~~~~~
+
+The targets of release 1.6 are release 1.5's sign-off, checks and goals for each design and its ECO, a mean clock
+arrival at SS at least 10% under the layout replaced (at most 411 ps at 850 MHz, 377 ps at 1 GHz and 404 ps in the
+derivative), register skew at SS within 40 ps over all clones, a clock network that draws no more than before,
+clock slew within 60 ps at TT, shift windows under 3% with the trunk toggling in each, and three probes that move
+every 10th, 7th and 13th scan flop by one to three sites and leave the trunk, the clones and every tree's levels as
+they were, the clock buffers within 5% and the mean arrival within 10 ps. A design takes the new tree only where it
+passes sign-off and is no worse than before in power and latency.
+
+The 850 MHz grade and the derivative met every target but the register skew, which stays open at 82 and 68 ps
+(``signoff/pending``): the clones' means lie within 19 and 24 ps of each other, and the rest is the spread inside a
+clone. The 1 GHz grade missed its setup goal with the new tree and keeps release 1.4's. The run record
+``runs/pnr-32-designed-clock.rst`` gives the figures.

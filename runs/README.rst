@@ -447,12 +447,25 @@ What each run changed:
   850 MHz grade and the 1 GHz grade, one after the other with 8 threads, in a fresh clone of the release 1.5 commit
   17e87d8, with the digests of pnr-28, eco-11, pnr-25, eco-08, pnr-24 and eco-07. Sign-off runs signoff-30 and
   signoff-31 judged the derivative's two with the release bars (`signoff-30`_).
+- pnr-e17 to pnr-e24: trials of release 1.6's designed clock distribution at the clock stage, on a copy of the
+  850 MHz grade's placed database (pnr-30's) with 8 threads, and of the 1 GHz grade and the derivative for their
+  target latencies (`pnr-32-designed-clock`_).
+- pnr-32, pnr-33 and pnr-34: the first routed layouts of the designed distribution at 850 MHz, in the derivative and
+  at 1 GHz, judged by signoff-32 to signoff-34 with ``--only slack,clocks,electrical,power,goals``. They failed the
+  clock slew at TT, and the 1 GHz grade its setup goal, which kept that grade on release 1.4's tree. The next 850 MHz
+  and derivative layouts failed a scan input's hold and the memories' clocks in sign-off runs that were stopped, and
+  are not kept (`pnr-32-designed-clock`_).
+- pnr-35, eco-15, pnr-36 and eco-16: release 1.6's 850 MHz base and its ECO and the derivative's base and its ECO,
+  built in ``build/`` with 8 threads, judged by signoff-35 to signoff-38, which wrote their record rows
+  (`pnr-32-designed-clock`_). The stability probes ``make clock-probes`` ran on pnr-35 and pnr-36.
+- pnr-37 and eco-17: the 1 GHz grade rebuilt with the release 1.6 flow and its default, release 1.4's tree, with
+  the digests of pnr-24 and eco-07.
 
 Record rows
 -----------
 
 ``runs/signoff.csv`` holds the figures that the record check compares each configuration with. Its rows were
-written with ``--record`` by these runs, on the layouts that releases 1.4 and 1.5 ship:
+written with ``--record`` by these runs, on the layouts that releases 1.4 and 1.6 ship:
 
 .. list-table::
    :header-rows: 1
@@ -461,25 +474,27 @@ written with ``--record`` by these runs, on the layouts that releases 1.4 and 1.
      - layout
      - sign-off run
    * - ``eremurus_txc``
-     - pnr-25, 850 MHz base
-     - signoff-22
+     - pnr-35, 850 MHz base of release 1.6
+     - signoff-35
    * - ``eremurus_txc_1g``
      - pnr-24, 1 GHz base
      - signoff-19
    * - ``eremurus_txc_force_raw``
-     - eco-08, 850 MHz ECO on pnr-25
-     - signoff-23
+     - eco-15, 850 MHz ECO on pnr-35
+     - signoff-37
    * - ``eremurus_txc_1g_force_raw``
      - eco-07, 1 GHz ECO on pnr-24
      - signoff-21
    * - ``eremurus_txc_compact``
-     - pnr-28, compact derivative's base
-     - signoff-28
+     - pnr-36, compact derivative's base of release 1.6
+     - signoff-36
    * - ``eremurus_txc_compact_force_raw``
-     - eco-11, its ECO on pnr-28
-     - signoff-29
+     - eco-16, its ECO on pnr-36
+     - signoff-38
 
 Until release 1.4 the bases' rows were those of pnr-17 and pnr-15, and the ECOs' those of signoff-12 and signoff-13.
+Until release 1.6 the 850 MHz rows were those of pnr-25 and eco-08 (signoff-22, signoff-23), and the derivative's
+those of pnr-28 and eco-11 (signoff-28, signoff-29).
 
 .. _pnr-01-scan-enable-and-budgets: pnr-01-scan-enable-and-budgets.rst
 .. _pnr-02-macro-clock-load: pnr-02-macro-clock-load.rst
@@ -510,6 +525,7 @@ Until release 1.4 the bases' rows were those of pnr-17 and pnr-15, and the ECOs'
 .. _pnr-28-compact-derivative: pnr-28-compact-derivative.rst
 .. _eco-09-worst-path: eco-09-worst-path.rst
 .. _signoff-30: signoff-30.rst
+.. _pnr-32-designed-clock: pnr-32-designed-clock.rst
 
 Time of each stage
 ------------------
