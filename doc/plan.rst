@@ -1060,7 +1060,8 @@ clock pins). Each group's root gate therefore stands at the middle of the group'
 nearest column buffer and drives one ``BUFx8`` beside each memory, which drives that memory's clock pins. It is
 padded like a clone, to the registers' target less the memories' advance of 60 ps, so that the memories capture
 before the registers that feed them, as in earlier releases. Group 0's root gate serves lane 0's two memories and the
-front end's two block buffers, about 45 to 60 um from it, and each other group's serves its lane's two.
+front end's two block buffers, about 50 to 90 um from it (Manhattan distance at 850 MHz), and each other group's
+serves its lane's two.
 
 Stagger enables
 ~~~~~~~~~~~~~~~
