@@ -11,7 +11,8 @@ base layers with a designed clock distribution, and the 1 GHz grade stays releas
 
 Each release's layouts were built and signed off in a fresh clone of its commit with an empty build folder, except
 the 1 GHz grade of release 1.1, signed off at 55f3a29, whose layout flow is that of 41188af (``runs/signoff-06.rst``),
-and release 1.6, whose layouts were signed off in the checkout that built them.
+and release 1.6, whose layouts were first signed off in the checkout that built them, and whose 850 MHz layouts were
+signed off again in a fresh clone.
 The README gives each release's commit on the main branch and the targets and results of the layouts that you
 integrate, and the run records in ``runs/`` give the figures of each run. Each open item below stands under the
 release whose layouts or checks it concerns, and every one of them still holds for the layouts that you integrate.
@@ -61,8 +62,9 @@ Open items of release 1.6
   reads 337 and 294 ps, against 37 and 35 ps before. By our
   reading it counts the phase counter's two flops, which hang on the trunk about 200 ps ahead of the registers as
   the plan places them, but that was not traced further. ``signoff/pending`` lists the miss.
-- The layouts were signed off in the checkout that built them. The release run from a clean checkout of the release
-  commit, with the release bars, was not run.
+- A fresh clone of 817a75c rebuilt all four layouts with the same digests, and signed off the 850 MHz base and ECO
+  with the release bars (signoff-39 and signoff-40, ``runs/signoff-39.rst``). The derivative's release-bar run was
+  not made.
 - The 1 GHz grade's designed distribution missed the setup goal at the capture stage's inputs, whose registers join
   a distant clone and carry that clone's whole latency as OCV. Its mean arrival of 378 ps missed the 377 ps target
   by 1 ps, 41 ps under release 1.4's. It was not attempted again.

@@ -458,6 +458,8 @@ What each run changed:
 - pnr-35, eco-15, pnr-36 and eco-16: release 1.6's 850 MHz base and its ECO and the derivative's base and its ECO,
   built in ``build/`` with 8 threads, judged by signoff-35 to signoff-38, which wrote their record rows
   (`pnr-32-designed-clock`_). The stability probes ``make clock-probes`` ran on pnr-35 and pnr-36.
+- pnr-38, eco-18, pnr-39 and eco-19: the four layouts of release 1.6 rebuilt with their digests in a fresh clone of
+  817a75c, where signoff-39 and signoff-40 passed the 850 MHz base and ECO with the release bars (`signoff-39`_).
 - pnr-37 and eco-17: the 1 GHz grade rebuilt with the release 1.6 flow and its default, release 1.4's tree, with
   the digests of pnr-24 and eco-07.
 
@@ -526,6 +528,7 @@ those of pnr-28 and eco-11 (signoff-28, signoff-29).
 .. _eco-09-worst-path: eco-09-worst-path.rst
 .. _signoff-30: signoff-30.rst
 .. _pnr-32-designed-clock: pnr-32-designed-clock.rst
+.. _signoff-39: signoff-39.rst
 
 Time of each stage
 ------------------

@@ -275,6 +275,6 @@ Old tree and what was not run
 With ``CLOCK_TREE=builder``, a fresh clone of commit c0d31ac built release 1.4's 850 MHz base and ECO and release
 1.5's derivative and its ECO with their recorded digests (DEF 3137d6a4, 54d41ae0, 74258c09 and 5dd37b45), and
 ``build/1g`` built the 1 GHz grade's two (pnr-37 and eco-17, DEF e3b35c1a and 841425a5) with the grade's default.
-Not run: the release run of release 1.6 from a clean checkout of its commit with the release bars, and any further
+Not run in this record: the release run of release 1.6 (``runs/signoff-39.rst``), and any further
 attempt on the 1 GHz grade.
 
