@@ -599,12 +599,13 @@ the other running. The through-bus stages and the ring node's pass-through regis
      - 8 ``ring_clk`` periods (80 ns), with both clocks running
      - clears the datapath, the core registers and counters, and the core side of the ring crossing, and drops
        every block and record in flight. ``in_tready`` and ``out_tvalid`` go low within 5 ``clk`` cycles and stay
-       low during the reset. A core access in the crossing is answered with status 1.
+       low during the reset.
      - ``in_tready`` rises within 8 ``clk`` cycles, and a beat offered in its first cycle starts a block
    * - ``ring_rst_n``
      - 8 ``ring_clk`` periods (80 ns), with both clocks running
      - clears the ring registers and the ring side of the crossing, and drops a waiting delayed answer. Frames
-       pass through unanswered. The core finishes or drops an access in the crossing.
+       pass through unanswered once the reset has passed its synchronizer. The core finishes or drops an access in
+       the crossing.
      - frames from the fourth ``ring_clk`` rising edge after the release are taken, and earlier ones are forwarded
        unchanged or taken, so none is lost
 
@@ -628,9 +629,9 @@ these rules.
   the ring, or the answer waits.
 * Keep one core-register access outstanding at a time. A second one that arrives while the crossing is busy comes
   back unchanged, and a request that comes back unchanged was not taken. Send it again.
-* An answer with status 1 means that the core was in reset. A write that met a core reset may or may not have taken
-  effect, so read the register back.
-* A ring reset during a core access drops the answer. Send the request again once the ring reset has ended.
+* An answer with status 1 means that the core was in reset.
+* A ring reset during a core access drops the answer, and a write may have taken effect. Read the register back once
+  the ring reset has ended, and send the write again only if it has not.
 * Before you select the memory BIST, set ``HOLD_INPUT`` in ``CTRL`` and wait for ``IDLE`` in ``STATUS``. A select
   in any other state, and any write of ``BIST_CTRL`` while the test runs, is answered with status 2. The input
   stream stays held off while ``SELECT`` is 1.
@@ -638,8 +639,9 @@ these rules.
 Port budgets and timing exceptions
 ----------------------------------
 
-Every data port is registered next to its pin. Each budget counts from the mean clock arrival at the block's
-registers, and the port registers lie within 17.2 ps of that mean (signoff-03). In the mode SDC files, each port delay
+Every data port other than ``out_tready`` is registered next to its pin. ``out_tready`` drives the clock-gate enables
+of the output registers directly. Each budget counts from the mean clock arrival at the block's registers, and the
+port registers lie within 17.2 ps of that mean (signoff-03). In the mode SDC files, each port delay
 names a ``-reference_pin``, the clock pin of the register nearest the mean arrival at both corners, which stands for
 that mean. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving every input and 4 fF on every output.
 

@@ -9,8 +9,9 @@ registers, fully enough to write a model or a testbench from it.
 Ports
 -----
 
-All ports except the resets are synchronous to the clock named in the table. Inputs are registered next to their
-pins and outputs come from registers next to their pins.
+All ports except the resets are synchronous to the clock named in the table. Inputs other than ``out_tready`` are
+registered next to their pins, and outputs come from registers next to their pins. ``out_tready`` drives the
+clock-gate enables of the output registers directly.
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +135,9 @@ Framing errors are handled as follows.
 * No ``in_tlast`` on beat 127: the block is taken as complete and processed, ``FRAMING_ERRORS`` counts one, and the
   following beats are dropped up to and including the next beat with ``in_tlast``.
 
+The beats dropped after a missing ``in_tlast`` belong to their block, so a hold (``HOLD_INPUT`` or equal
+coordinates) takes them and acts after the last of them.
+
 Pixels are compared as whole 32-bit words, so two pixels are the same color only when all 32 bits are equal.
 
 Classification
@@ -254,8 +258,10 @@ cycles in its lane. With a continuous stream of eight-color blocks and ``out_tre
 192 cycles on average. The input accepts one block in 128 cycles while buffers are free. A run of rejected blocks
 is limited by the output to 129 cycles a block.
 
-The output merges records at record boundaries. A rejected record that is ready goes ahead of waiting lane records,
-but after each rejected record one waiting lane record, if any, is sent before the next rejected record. Lane
+Blocks are taken from the block buffers one at a time in arrival order, so a block waits while the block ahead of it
+waits for a free lane or for the output. A rejected record is ready as soon as its block is taken. The output merges
+records at record boundaries. A rejected record that is ready goes ahead of waiting lane records, but after each
+rejected record one waiting lane record, if any, is sent before the next rejected record. Lane
 records are taken in rotation starting after the lane last served. A waiting lane record is thus sent after at
 most one record of each other lane and, ahead of each of these and of itself, one rejected record.
 
@@ -286,6 +292,8 @@ cycles from ``ring_in`` to ``ring_out``.
      - the same frame, unchanged
    * - request for a ring register of this node
      - the answer
+   * - request for an address of this node with no register
+     - the answer with status 3, also while the core is in reset
    * - request for a core register, crossing idle, core running
      - none; the answer follows later as a delayed answer
    * - request for a core register, core in reset
@@ -293,13 +301,15 @@ cycles from ``ring_in`` to ``ring_out``.
    * - request for a core register while another core access is in the crossing
      - the same request frame, unchanged (not taken)
    * - any frame during the ring reset
-     - the same frame, unchanged
+     - the same frame, unchanged, apart from the start of the reset (section Resets)
 
 An answer has ``resp`` = 1 and the request's address. ``write`` in an answer is the error flag: 0 for success,
 with the read data (or the written data for a write) in ``data``, and 1 for an error, with the status code in
 ``data``. A delayed answer leaves in the first cycle in which the node has no frame to forward and no other answer
 to send. A request that comes back unchanged to the ring master was not taken and may be sent again. Only one core
-access is in the crossing at a time.
+access is in the crossing at a time. An access is in the crossing from the cycle in which the node takes it until its
+delayed answer leaves. A core request that reaches ``ring_in`` in the cycle in which that answer is on ``ring_out``,
+or in the cycle before, may be taken or come back unchanged.
 
 .. list-table:: Status codes
    :header-rows: 1
@@ -422,11 +432,16 @@ Addresses are the low 8 bits of the ring address. Core registers live in the ``c
      - 0
      - cycles with ``in_tvalid`` high and ``in_tready`` low
 
+Bits that the table does not name read 0, and writing them has no effect.
+
 Counters are 32 bits wide and wrap. ``BLOCKS_IN`` counts every block that is taken as complete, including one
 without ``in_tlast`` on beat 127, and not a block dropped for an early ``in_tlast``. ``FRAMING_ERRORS`` counts one per
-faulty block. ``RECORDS_OUT`` counts rejected records too. A rejected block whose beat 127 lacked ``in_tlast`` carries
+faulty block. ``RECORDS_OUT`` counts rejected records too. Cycles before ``in_tready`` first rises after a core reset
+may or may not be counted in ``STALL_CYCLES``. A rejected block whose beat 127 lacked ``in_tlast`` carries
 beats 0 to 127 only. ``HOLD_INPUT`` takes effect at the next block boundary, so a block in progress
-is received whole. Status bit ``STATUS[1]`` is set once the input is held at a block boundary.
+is received whole. ``IDLE`` is also 0 while a block is partly received and while the beats after a missing
+``in_tlast`` are being dropped. ``STATUS[1]`` is set once ``HOLD_INPUT`` holds the input at a block boundary.
+``SELECT`` and the hold for equal coordinates leave it at 0.
 
 Raw payloads
 ------------
@@ -454,8 +469,7 @@ the ring. After a write that changes ``FORCE_RAW`` while blocks are in flight:
 Software that needs a defined boundary sets ``HOLD_INPUT``, waits for ``IDLE`` and then changes ``FORCE_RAW``.
 
 A core reset (``rst_n``) clears ``FORCE_RAW`` to 0 together with ``HOLD_INPUT``. A ring reset alone (``ring_rst_n``)
-leaves both bits unchanged. A write that the core reset cuts short may or may not have set the bit, as for any
-core register (see Resets).
+leaves both bits unchanged. A ``CTRL`` write that a core reset cuts short leaves both bits at 0.
 
 Memory BIST
 -----------
@@ -508,14 +522,19 @@ Each reset acts on its own domain only and leaves the other domain running.
        ``in_tready`` is accepted and starts a block
    * - ``ring_rst_n``
      - 8 ``ring_clk`` periods (80 ns), with both clocks running
-     - clears the ring registers and the ring side of the crossing, and drops a waiting delayed answer; frames pass
-       unanswered during the reset
+     - clears the ring registers and the ring side of the crossing, and drops a waiting delayed answer. Frames that
+       arrive from the fourth ``ring_clk`` rising edge after the falling edge pass unchanged. Earlier frames may still
+       be answered, and a waiting delayed answer may still leave.
      - frames arriving from the fourth ``ring_clk`` rising edge after the rising edge on are taken; earlier frames
        are forwarded unchanged or taken, and none is lost
 
-A core reset during a core access in the crossing ends the access with an answer of status 1, and a write in it
-may or may not have taken effect. A ring reset during a core access drops the answer; the core completes or drops
-the access and returns to idle. The through-bus and the ring pass-through register have no reset.
+A request for a core register that reaches the node from the fourth ``ring_clk`` rising edge after ``rst_n`` falls
+is answered with status 1, and one that reaches it from the fourth edge after ``rst_n`` rises is taken. In the three
+edges before, either can happen. ``NODE_STATUS[0]`` follows the same timing.
+
+A core reset during a core access in the crossing ends the access with an answer of status 1, or with its own answer
+if the core carried it out before the reset. A ring reset during a core access drops the answer, and the core
+completes or drops the access and returns to idle. The through-bus and the ring pass-through register have no reset.
 
 Test
 ----
