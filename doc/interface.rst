@@ -136,7 +136,8 @@ Framing errors are handled as follows.
   following beats are dropped up to and including the next beat with ``in_tlast``.
 
 The beats dropped after a missing ``in_tlast`` belong to their block, so a hold (``HOLD_INPUT`` or equal
-coordinates) takes them and acts after the last of them.
+coordinates) takes them and acts after the last of them. While a hold is pending, the input takes these beats, and
+under ``HOLD_INPUT`` every beat of a block in progress, at most every other cycle.
 
 Pixels are compared as whole 32-bit words, so two pixels are the same color only when all 32 bits are equal.
 

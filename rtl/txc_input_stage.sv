@@ -92,6 +92,7 @@ module txc_input_stage (
 
   logic        boundary_d;
   logic        closing_d;
+  logic        may_end_d;
   logic        stop;
   logic        held_q;
   logic        block_in_q;
@@ -177,12 +178,15 @@ module txc_input_stage (
     end
   end
 
-  // Raise ready only with an empty skid. For a hold, drop it already while beat 127 may be
-  // on the pins, because the pin registers show that beat one cycle too late to stop the next.
+  // Raise ready only with an empty skid. The pin registers show a beat one cycle after it is
+  // taken, too late to stop the next one. While a hold is pending, drop ready after a cycle in
+  // which a beat that can end a block may be taken: beat 127, a dropped beat, and under
+  // HOLD_INPUT any beat of a block in progress, whose in_tlast may come early.
   assign boundary_d = (position_d == 7'd0) && !drop_d;
   assign closing_d = (position_d == 7'd127) && !drop_d && ready_q;
+  assign may_end_d = drop_d || (hold_input && (position_d != 7'd0));
   assign stop = hold_input || (open_q && order_hold);
-  assign ready_d = !bist_sel && (count_d == 2'd0) && !(stop && (boundary_d || closing_d));
+  assign ready_d = !bist_sel && (count_d == 2'd0) && !(stop && (boundary_d || closing_d || (ready_q && may_end_d)));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -484,12 +484,125 @@ module tb_eremurus_txc;
   endtask
 
   task automatic run_framing();
+    logic [31:0] expected[NUM_COUNTERS];
     use_case("framing");
     u_source.gap_percent = 10;
     u_sink.ready_percent = 80;
     send_all();
     wait_records(100000, "framing");
     check_case_counters(1);
+
+    // hold the input at boundaries that framing errors make
+    expected = tc.counts;
+    use_case("framing");
+    hold_after_framing_errors();
+    foreach (expected[i]) expected[i] += sb.counts[i];
+    use_case("framing");
+    held_missing_last();
+    foreach (expected[i]) expected[i] += sb.counts[i];
+    check_counters(expected, 1, "case framing with holds");
+  endtask
+
+  // wait for a new first beat after the given cycle, or for a block to end after it
+  task automatic wait_first_beat_after(longint after, string what);
+    for (int n = 0; u_source.last_first_beat_cycle <= after; n++) begin
+      if (n >= 5000) begin
+        tb_error($sformatf("%s: no block started", what));
+        return;
+      end
+      wait_clk(1);
+    end
+  endtask
+
+  task automatic wait_block_done_after(int b, longint after, string what);
+    for (int n = 0; !sb.blk_done_cycle.exists(b) || sb.blk_done_cycle[b] <= after; n++) begin
+      if (n >= 5000) begin
+        tb_error($sformatf("%s: block %0d not received", what, b));
+        return;
+      end
+      wait_clk(1);
+    end
+  endtask
+
+  // HOLD_INPUT set while a block with a framing error arrives: the block behind it must wait
+  task automatic hold_after_framing_errors();
+    int cases;
+    cases = 0;
+    for (int f = 0; f + 1 < tc.num_blocks(); f++) begin
+      longint started;
+      longint answered;
+      string what;
+      if (!tc.blk_framing_error(f) || tc.blk_beats(f) < 32) continue;
+      what = tc.blk_no_last(f) ? $sformatf("framing holds: block %0d without in_tlast on beat 127, %0d beats dropped", f,
+                                           tc.blk_extra(f))
+                               : $sformatf("framing holds: block %0d with in_tlast on beat %0d", f, tc.blk_beats(f) - 1);
+
+      // send the faulty block slowly and the next one behind it
+      u_sink.ready_percent = 100;
+      u_source.gap_percent = 75;
+      started = u_source.last_first_beat_cycle;
+      start_blocks(f, f + 2);
+      wait_first_beat_after(started, what);
+      started = u_source.last_first_beat_cycle;
+      wait_clk(4);
+
+      // set HOLD_INPUT while the faulty block is still arriving, then send the rest back to back
+      u_ring.write(REG_CTRL, 32'h1);
+      answered = cycle;
+      u_source.gap_percent = 0;
+      if (sb.blk_done_cycle.exists(f) && sb.blk_done_cycle[f] > started)
+        tb_error($sformatf("%s: the block ended before the HOLD_INPUT write was answered", what));
+
+      // no block may start once the hold has taken effect
+      wait_block_done_after(f, started, what);
+      wait_clk(300);
+      if (u_source.last_first_beat_cycle > answered)
+        tb_error($sformatf("%s: block %0d taken from cycle %0d, after HOLD_INPUT was answered in cycle %0d", what,
+                           f + 1, u_source.last_first_beat_cycle, answered));
+      u_ring.read_expect(REG_STATUS, 32'h2, 32'h2, $sformatf("%s: STATUS input held", what));
+
+      // release the input
+      u_ring.write(REG_CTRL, 32'h0);
+      wait_records(50000, what);
+      cases++;
+    end
+    tb_info($sformatf("framing holds: HOLD_INPUT set inside %0d blocks with framing errors", cases));
+    u_source.gap_percent = 0;
+  endtask
+
+  // a block held for equal coordinates whose beat 127 lacks in_tlast: the input stays held after its
+  // dropped beats until the older record has left
+  task automatic held_missing_last();
+    int cases;
+    cases = 0;
+    for (int m = 0; m + 1 < tc.num_blocks(); m++) begin
+      longint first_done;
+      longint second_done;
+      string what;
+      if (!tc.blk_no_last(m) || tc.blk_extra(m) == 0) continue;
+      what = $sformatf("framing holds: block %0d %s sent twice", m, xy_text(tc.blk_xy(m)));
+
+      // keep the first copy's record in flight
+      u_sink.ready_percent = 0;
+      u_source.gap_percent = 0;
+      u_source.send_blocks(tc, sb, m, m + 1);
+      first_done = sb.blk_done_cycle[m];
+
+      // send it again with the same coordinates, and the next block behind it
+      start_blocks(m, m + 2);
+      wait_block_done_after(m, first_done, what);
+      second_done = sb.blk_done_cycle[m];
+      wait_clk(600);
+      if (u_source.last_first_beat_cycle > second_done)
+        tb_error($sformatf("%s: block %0d taken from cycle %0d while the second copy waited for the older record",
+                           what, m + 1, u_source.last_first_beat_cycle));
+
+      // release the output
+      u_sink.ready_percent = 100;
+      wait_records(50000, what);
+      cases++;
+    end
+    tb_info($sformatf("framing holds: %0d blocks without in_tlast on beat 127 held for equal coordinates", cases));
   endtask
 
   task automatic run_same_xy();
