@@ -1,19 +1,19 @@
 name,figure,value
 eremurus_txc,bench_block_cycles,192
-eremurus_txc,cell_area_um2,12721.3
+eremurus_txc,cell_area_um2,12799
 eremurus_txc,core_area_um2,25218.6
 eremurus_txc,die_area_um2,25923.8
 eremurus_txc,excepted_endpoints,460
 eremurus_txc,exceptions,18
-eremurus_txc,hold_slack_ns,0.007587
+eremurus_txc,hold_slack_ns,0.007789
 eremurus_txc,logic_and_clock_power_mw,20.1251
 eremurus_txc,max_delays_ns,1.176
 eremurus_txc,period_ns,1.176
-eremurus_txc,power_mw,64.2515
-eremurus_txc,setup_slack_ns,0.106235
-eremurus_txc,synth_cells,60103
+eremurus_txc,power_mw,64.6039
+eremurus_txc,setup_slack_ns,0.182644
+eremurus_txc,synth_cells,60926
 eremurus_txc,timed_endpoints,178876
-eremurus_txc,wire_length_um,544634
+eremurus_txc,wire_length_um,555533
 eremurus_txc_1g,bench_block_cycles,192
 eremurus_txc_1g,cell_area_um2,13015.7
 eremurus_txc_1g,core_area_um2,25218.6
@@ -75,17 +75,17 @@ eremurus_txc_compact_force_raw,synth_cells,61731
 eremurus_txc_compact_force_raw,timed_endpoints,178887
 eremurus_txc_compact_force_raw,wire_length_um,518114
 eremurus_txc_force_raw,bench_block_cycles,192
-eremurus_txc_force_raw,cell_area_um2,12721.3
+eremurus_txc_force_raw,cell_area_um2,12799
 eremurus_txc_force_raw,core_area_um2,25218.6
 eremurus_txc_force_raw,die_area_um2,25923.8
 eremurus_txc_force_raw,excepted_endpoints,460
 eremurus_txc_force_raw,exceptions,18
-eremurus_txc_force_raw,hold_slack_ns,0.007468
+eremurus_txc_force_raw,hold_slack_ns,0.007785
 eremurus_txc_force_raw,logic_and_clock_power_mw,20.1277
 eremurus_txc_force_raw,max_delays_ns,1.176
 eremurus_txc_force_raw,period_ns,1.176
-eremurus_txc_force_raw,power_mw,64.2542
-eremurus_txc_force_raw,setup_slack_ns,0.102888
-eremurus_txc_force_raw,synth_cells,61731
+eremurus_txc_force_raw,power_mw,64.606
+eremurus_txc_force_raw,setup_slack_ns,0.182416
+eremurus_txc_force_raw,synth_cells,61963
 eremurus_txc_force_raw,timed_endpoints,178884
-eremurus_txc_force_raw,wire_length_um,545030
+eremurus_txc_force_raw,wire_length_um,555863
