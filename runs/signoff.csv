@@ -15,20 +15,20 @@ eremurus_txc,synth_cells,60926
 eremurus_txc,timed_endpoints,178876
 eremurus_txc,wire_length_um,555533
 eremurus_txc_1g,bench_block_cycles,192
-eremurus_txc_1g,cell_area_um2,13015.7
+eremurus_txc_1g,cell_area_um2,13030
 eremurus_txc_1g,core_area_um2,25218.6
 eremurus_txc_1g,die_area_um2,25923.8
 eremurus_txc_1g,excepted_endpoints,460
 eremurus_txc_1g,exceptions,18
-eremurus_txc_1g,hold_slack_ns,0.008466
+eremurus_txc_1g,hold_slack_ns,0.007763
 eremurus_txc_1g,logic_and_clock_power_mw,24.8669
 eremurus_txc_1g,max_delays_ns,1
 eremurus_txc_1g,period_ns,1
-eremurus_txc_1g,power_mw,76.3502
-eremurus_txc_1g,setup_slack_ns,0.026271
-eremurus_txc_1g,synth_cells,60342
+eremurus_txc_1g,power_mw,76.2719
+eremurus_txc_1g,setup_slack_ns,0.03217
+eremurus_txc_1g,synth_cells,60187
 eremurus_txc_1g,timed_endpoints,178852
-eremurus_txc_1g,wire_length_um,557123
+eremurus_txc_1g,wire_length_um,540983
 eremurus_txc_1g_force_raw,bench_block_cycles,192
 eremurus_txc_1g_force_raw,cell_area_um2,13015.7
 eremurus_txc_1g_force_raw,core_area_um2,25218.6
