@@ -48,7 +48,7 @@ eremurus_txc_compact,bench_block_cycles,192
 eremurus_txc_compact,cell_area_um2,12705.7
 eremurus_txc_compact,core_area_um2,22632.8
 eremurus_txc_compact,die_area_um2,23328
-eremurus_txc_compact,excepted_endpoints,452
+eremurus_txc_compact,excepted_endpoints,456
 eremurus_txc_compact,exceptions,18
 eremurus_txc_compact,hold_slack_ns,0.007192
 eremurus_txc_compact,logic_and_clock_power_mw,20.6141
