@@ -30,20 +30,20 @@ eremurus_txc_1g,synth_cells,60187
 eremurus_txc_1g,timed_endpoints,178852
 eremurus_txc_1g,wire_length_um,540983
 eremurus_txc_1g_force_raw,bench_block_cycles,192
-eremurus_txc_1g_force_raw,cell_area_um2,13015.7
+eremurus_txc_1g_force_raw,cell_area_um2,13030
 eremurus_txc_1g_force_raw,core_area_um2,25218.6
 eremurus_txc_1g_force_raw,die_area_um2,25923.8
-eremurus_txc_1g_force_raw,excepted_endpoints,460
+eremurus_txc_1g_force_raw,excepted_endpoints,456
 eremurus_txc_1g_force_raw,exceptions,18
-eremurus_txc_1g_force_raw,hold_slack_ns,0.008482
+eremurus_txc_1g_force_raw,hold_slack_ns,0.007616
 eremurus_txc_1g_force_raw,logic_and_clock_power_mw,24.8694
 eremurus_txc_1g_force_raw,max_delays_ns,1
 eremurus_txc_1g_force_raw,period_ns,1
-eremurus_txc_1g_force_raw,power_mw,76.3527
-eremurus_txc_1g_force_raw,setup_slack_ns,0.025823
-eremurus_txc_1g_force_raw,synth_cells,62007
+eremurus_txc_1g_force_raw,power_mw,76.2741
+eremurus_txc_1g_force_raw,setup_slack_ns,0.032419
+eremurus_txc_1g_force_raw,synth_cells,62368
 eremurus_txc_1g_force_raw,timed_endpoints,178860
-eremurus_txc_1g_force_raw,wire_length_um,557516
+eremurus_txc_1g_force_raw,wire_length_um,541298
 eremurus_txc_compact,bench_block_cycles,192
 eremurus_txc_compact,cell_area_um2,12705.7
 eremurus_txc_compact,core_area_um2,22632.8
