@@ -60,20 +60,20 @@ eremurus_txc_compact,synth_cells,60103
 eremurus_txc_compact,timed_endpoints,178879
 eremurus_txc_compact,wire_length_um,517678
 eremurus_txc_compact_force_raw,bench_block_cycles,192
-eremurus_txc_compact_force_raw,cell_area_um2,12705.7
+eremurus_txc_compact_force_raw,cell_area_um2,12770.3
 eremurus_txc_compact_force_raw,core_area_um2,22632.8
 eremurus_txc_compact_force_raw,die_area_um2,23328
-eremurus_txc_compact_force_raw,excepted_endpoints,452
+eremurus_txc_compact_force_raw,excepted_endpoints,456
 eremurus_txc_compact_force_raw,exceptions,18
-eremurus_txc_compact_force_raw,hold_slack_ns,0.007192
+eremurus_txc_compact_force_raw,hold_slack_ns,0.009053
 eremurus_txc_compact_force_raw,logic_and_clock_power_mw,20.6165
 eremurus_txc_compact_force_raw,max_delays_ns,1.176
 eremurus_txc_compact_force_raw,period_ns,1.176
-eremurus_txc_compact_force_raw,power_mw,64.7422
-eremurus_txc_compact_force_raw,setup_slack_ns,0.206231
-eremurus_txc_compact_force_raw,synth_cells,61731
+eremurus_txc_compact_force_raw,power_mw,64.7138
+eremurus_txc_compact_force_raw,setup_slack_ns,0.213205
+eremurus_txc_compact_force_raw,synth_cells,61963
 eremurus_txc_compact_force_raw,timed_endpoints,178887
-eremurus_txc_compact_force_raw,wire_length_um,518114
+eremurus_txc_compact_force_raw,wire_length_um,522003
 eremurus_txc_force_raw,bench_block_cycles,192
 eremurus_txc_force_raw,cell_area_um2,12799
 eremurus_txc_force_raw,core_area_um2,25218.6
