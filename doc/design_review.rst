@@ -404,8 +404,9 @@ Designed clock distribution
 
 The plan's section on the designed clock distribution of release 1.6 was reviewed against the requirements and the
 whole plan, with the clones' latencies, the stability probes and the stagger enables worked through. Its ids are D1
-to D3. The status gives the layouts of release 1.6: pnr-35 and eco-15 at 850 MHz and pnr-36 and eco-16 in the
-derivative (``runs/pnr-32-designed-clock.rst``), and the 1 GHz trial pnr-34, which was not released.
+to D3. The status gives the layouts of release 1.7: pnr-40 and eco-20 at 850 MHz and pnr-41 and eco-21 in the
+derivative (``runs/pnr-40-input-hold.rst``). The design of the distribution and its trials, with the 1 GHz trial
+pnr-34, which was not released, are in ``runs/pnr-32-designed-clock.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -429,10 +430,10 @@ derivative (``runs/pnr-32-designed-clock.rst``), and the 1 GHz trial pnr-34, whi
        arrival is reported.
      - the clock stage's report of every clone, the sign-off's setup and hold at SS and FF, and the memories'
        clock pins in the clock stage's log
-     - passes in part: the clones' mean arrivals lie within 20 ps (850 MHz) and 31 ps (derivative) of each other
-       at the clock stage, the memories lead the target latency by 54 to 71 ps at 850 MHz and 32 to 64 ps in the
-       derivative, and sign-off gives setup +106.2 and +206.1 ps and hold +7.6 and +7.2 ps (signoff-35,
-       signoff-36); register skew over all clones stays open at 82 and 68 ps
+     - passes in part: the clones' mean arrivals lie within 19 ps (850 MHz) and 26 ps (derivative) of each other
+       at the clock stage, the memories lead the target latency by 65 to 73 ps at 850 MHz and 41 to 68 ps in the
+       derivative, and sign-off gives setup +182.6 and +212.6 ps and hold +7.8 and +8.9 ps (signoff-46,
+       signoff-43); register skew over all clones stays open at 72.4 and 78.0 ps
    * - D2
      - The tree builder added one level for register moves under 3 um in release 1.4, and three for sub-micron
        moves in release 1.5. One more level (about 43 ps at SS) in the slowest local tree either pads every other
@@ -443,8 +444,8 @@ derivative (``runs/pnr-32-designed-clock.rst``), and the 1 GHz trial pnr-34, whi
        the slowest clone's first build.
      - the three probes at the clock stage (``make clock-probes``), with their buffer counts, levels, clone
        arrivals and mean arrival
-     - passes: on pnr-35 and pnr-36 the probes kept every clone and level, changed the clock buffers by -0.5% to
-       +0.3% and the mean arrival by at most 0.6 ps
+     - passes: on pnr-40 and pnr-41 the probes kept every clone and level, changed the clock buffers by -0.9% to
+       +1.2% and the mean arrival by at most 0.4 ps
    * - D3
      - The phase counter at the top of the ungated clock launches the next count about 40 ps after its edge,
        while a clone sees its own edge a trunk delay later (80 to 100 ps at FF). The clone latches the next
@@ -455,5 +456,5 @@ derivative (``runs/pnr-32-designed-clock.rst``), and the 1 GHz trial pnr-34, whi
        at the clones' own trunk arrival, and the enables are timed as 1.25 ns paths in shift, with hold at SS and FF.
      - the shift mode's setup and hold at SS and FF in the sign-off, and the scan shift simulation of every chain on
        the final netlist
-     - passes: shift setup +246.2 and +270.5 ps at SS, hold at least +7.6 and +7.2 ps at SS and FF (signoff-35,
-       signoff-36), and the scan shift simulation of every chain on both final netlists
+     - passes: shift setup +337.2 and +375.2 ps at SS, hold at least +7.8 and +9.1 ps at SS and FF (signoff-46,
+       signoff-43), and the scan shift simulation of every chain on both final netlists

@@ -515,7 +515,7 @@ Clock insertion delay
 
 Release 1.4's tree aims at slower edges with smaller buffers, so its insertion delay differs from release 1.3's, and
 release 1.6's designed distribution reaches the registers 16% (850 MHz) and 20% (derivative) sooner than the layouts
-that it replaces.
+that it replaces. Release 1.7's layouts are new, so their figures differ from release 1.6's by a few picoseconds.
 Take the figures of the release that you integrate into the chip's clock budget. They are the mean arrival of
 ``clk`` at the block's registers from the ``clk`` pin in func mode, from the sign-off of each base; the ECO does not
 change the tree. The ring clock reaches its registers in 180 to 200 ps at SS and about 100 ps at FF in every release.
@@ -563,9 +563,25 @@ change the tree. The ring clock reaches its registers in 180 to 200 ps at SS and
      - 261 ps
      - 205 ps
      - signoff-36
+   * - 1.7, 850 MHz
+     - 386 ps
+     - 282 ps
+     - 221 ps
+     - signoff-46
+   * - 1.7, 1 GHz
+     - 401 ps
+     - 281 ps
+     - 212 ps
+     - signoff-52
+   * - 1.7, compact derivative
+     - 355 ps
+     - 258 ps
+     - 202 ps
+     - signoff-43
 
-In release 1.6 the shortest clock path, about 130 ps at SS, matches the trunk's arrival, where the phase counter's two
-flops hang, and the registers of the clones lie 82 ps (850 MHz) and 68 ps (derivative) apart at the clock stage.
+With the designed distribution the shortest clock path, about 130 ps at SS, matches the trunk's arrival, where the
+phase counter's two flops hang, and the registers of the clones lie 72.4 ps (850 MHz) and 78.0 ps (derivative) apart
+at the clock stage in release 1.7.
 The skew over the block's registers is 37 ps at 850 MHz and 31 ps at 1 GHz in release 1.4 (33 and 36 ps in release
 1.3). The port registers lie within 23 ps of the mean at every corner: the widest is a ring output register in
 capture mode at 850 MHz (22 ps at SS), and the core clock's port registers in func lie within 10 ps at 850 MHz
@@ -763,6 +779,21 @@ paths within 0.1 ps.
      - 79.5 to 240.7 ps
      - 359 ps
      - pnr-36, signoff-36
+   * - release 1.7, 850 MHz
+     - 134.8 to 441.4 ps
+     - 88.0 to 251.2 ps
+     - 386 ps
+     - pnr-40, signoff-46
+   * - release 1.7, 1 GHz
+     - 280.3 to 439.8 ps
+     - 143.2 to 231.6 ps
+     - 401 ps
+     - pnr-42, signoff-52
+   * - release 1.7, compact derivative
+     - 126.1 to 402.4 ps
+     - 79.5 to 227.0 ps
+     - 355 ps
+     - pnr-41, signoff-43
 
 The models leave out the following.
 

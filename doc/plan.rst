@@ -1083,7 +1083,8 @@ every 10th, 7th and 13th scan flop by one to three sites and leave the trunk, th
 they were, the clock buffers within 5% and the mean arrival within 10 ps. A design takes the new tree only where it
 passes sign-off and is no worse than before in power and latency.
 
-The 850 MHz grade and the derivative met every target but the register skew, which stays open at 82 and 68 ps
-(``signoff/pending``): the clones' means lie within 19 and 24 ps of each other, and the rest is the spread inside a
-clone. The 1 GHz grade missed its setup goal with the new tree and keeps release 1.4's. The run record
-``runs/pnr-32-designed-clock.rst`` gives the figures.
+The 850 MHz grade and the derivative met every target but the register skew, which stays open
+(``signoff/pending``). On release 1.7's layouts it is 72.4 and 78.0 ps, the clones' means lie within 19 and 26 ps of
+each other, and the rest is the spread inside a clone. The 1 GHz grade missed its setup goal with the new tree and
+keeps release 1.4's. The run records ``runs/pnr-32-designed-clock.rst`` and ``runs/pnr-40-input-hold.rst`` give the
+figures.

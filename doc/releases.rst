@@ -3,19 +3,70 @@ Eremurus-TXC releases
 
 Eremurus-TXC comes in two speed grades from the same RTL and in the same outline, 850 MHz and 1 GHz. Its base layers
 carry 960 spare cells, and the register bit ``CTRL[1]`` (``FORCE_RAW``) is added to both grades in the metal masks
-alone. Release 1.4, the product to integrate, is a new base of both grades whose clock network draws a third less
-power, with that change made again in its metal masks. Release 1.5 leaves the product as it is and adds the compact
-derivative ``eremurus_txc_compact``, which is the 850 MHz block of release 1.4 laid out again in the next chip's slot
-of 216 x 108 um, with the same change in its metal masks. Release 1.6 gives the 850 MHz grade and the derivative new
-base layers with a designed clock distribution, and the 1 GHz grade stays release 1.4.
+alone. Release 1.4 is a new base of both grades whose clock network draws a third less power, with that change made
+again in its metal masks. Release 1.5 leaves the product as it is and adds the compact derivative
+``eremurus_txc_compact``, which is the 850 MHz block of release 1.4 laid out again in the next chip's slot of 216 x
+108 um, with the same change in its metal masks. Release 1.6 gives the 850 MHz grade and the derivative new base
+layers with a designed clock distribution, and the 1 GHz grade stays release 1.4. Release 1.7 repairs the input
+stage's hold after a framing error in the RTL, with new base layers of all three layouts and the same change in their
+metal masks.
 
 Each release's layouts were built and signed off in a fresh clone of its commit with an empty build folder, except
 the 1 GHz grade of release 1.1, signed off at 55f3a29, whose layout flow is that of 41188af (``runs/signoff-06.rst``),
-and release 1.6, whose layouts were first signed off in the checkout that built them, and whose 850 MHz layouts were
-signed off again in a fresh clone.
+release 1.6, whose layouts were first signed off in the checkout that built them, and whose 850 MHz layouts were
+signed off again in a fresh clone, and release 1.7, whose layouts were built and signed off in one checkout.
 The README gives each release's commit on the main branch and the targets and results of the layouts that you
 integrate, and the run records in ``runs/`` give the figures of each run. Each open item below stands under the
-release whose layouts or checks it concerns, and every one of them still holds for the layouts that you integrate.
+release whose layouts or checks it concerns, and the README lists those that hold for the layouts that you
+integrate.
+
+Release 1.7
+-----------
+
+Release 1.7, at commit 821bc1e, repairs the input stage, which took one more beat after a block boundary made by a
+framing error while ``HOLD_INPUT`` or the hold for equal coordinates was pending. The repair is in the RTL (commit
+1938e47), so each layout was built again from synthesis with release 1.6's flow and settings: the 850 MHz grade and
+the derivative with the designed clock distribution and the 1 GHz grade with release 1.4's tree, each with the ECO
+``force_raw`` made again in metal. No ECO script or patch became unneeded. ``doc/layout.png``,
+``doc/layout_compact.png`` and ``doc/layout_1g.png`` show the routed bases pnr-40, pnr-41 and pnr-42, drawn by
+``make pnr-picture`` at 1000 pixels. ``runs/pnr-40-input-hold.rst`` gives the
+fault, the runs and the figures against release 1.6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - layout runs
+     - sign-off runs
+   * - 850 MHz base and ECO
+     - pnr-40, eco-20
+     - signoff-46 and signoff-48 with the release bars, on rows renewed by signoff-44 and signoff-45
+   * - derivative's base and ECO
+     - pnr-41, eco-21
+     - signoff-43 with the release bars, which failed the record alone, and signoff-49 and signoff-51, which renewed
+       the rows of base and ECO
+   * - 1 GHz base and ECO
+     - pnr-42, eco-22
+     - signoff-52 with the release bars, which failed the record alone, and signoff-47 and signoff-50, which
+       renewed the rows of base and ECO but the base's count of excepted endpoints
+
+The layouts' figures moved by the new synthesis (823 more cells, 1.4%) more than by the repair itself. Setup at SS
+rose from +106.2 to +182.6 ps at 850 MHz and from +26.3 to +32.2 ps at 1 GHz. The 850 MHz clock network draws
+6.79 mW against release 1.6's 6.64 mW, still under the tree builder's 7.91 mW, and the hold repair took 2,458 cells
+against 2,196.
+
+Open items of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The 1 GHz base passed every check of the release bars but the record, whose count of excepted endpoints is 456
+  against the 460 of release 1.4's row (signoff-52). Its own checks, floorplan check and hand-off passed. The row
+  was not renewed, so the base is not signed off.
+- The derivative's base passed every check of the release bars but the record (signoff-43), whose count of
+  excepted endpoints moved from 452 to 456. The row was renewed (signoff-49), and the run was not made again. The
+  release-bar runs of the derivative's and the 1 GHz grade's ECOs were not made.
+- The derivative's group 0 memories lead the target latency by 41 ps, not 60 ps, because one root gate serves lane
+  0's memories and the front end's block buffers.
+- The layouts were built and signed off in the checkout that built them. No fresh clone rebuilt them.
 
 Release 1.6
 -----------
@@ -111,10 +162,9 @@ stagger groups and the spare cells. ``make ECO=force_raw eco-worst-path`` names 
 ECO's spares at SS in func and bist, with its stages and the spares' distances from the logic they join
 (``runs/eco-09-worst-path.rst``).
 
-``doc/layout_compact.png`` shows the routed base of the derivative, layout run pnr-28 (rebuilt with the same digests
-as pnr-29), drawn as the product's pictures are. It has the same bands in a 2:1 outline, with each lane's two macros
-side by side at the south edge and the middle of that edge left to the packer, the ring node and the BIST
-controller.
+The picture of this release's derivative, the routed base pnr-28, was drawn as the product's pictures are. It has the
+same bands in a 2:1 outline, with each lane's two macros side by side at the south edge and the middle of that edge
+left to the packer, the ring node and the BIST controller.
 
 Sign-off of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -184,11 +234,11 @@ release 1.3's synthesis and tree settings in either grade.
 (``runs/power-01-clock-network.rst``). ``make pnr-power POWER_STAGE=5_cts`` gives the flow's own power report of a
 saved stage on the workload's activity, for judging layout trials.
 
-``doc/layout.png``, the picture of the README, was drawn by ``make pnr-picture`` and reduced to 600 pixels. It shows
-the routed 850 MHz base, layout run pnr-25, with the front-end band and the two block buffers on the north edge, the
+The pictures of this release were drawn by ``make pnr-picture`` and reduced to 600 pixels. The 850 MHz base,
+layout run pnr-25, shows the front-end band and the two block buffers on the north edge, the
 through-bus corridor across the middle with its stage columns at the west and east edges, and the four lanes to the
-south, whose macro columns stand back to back in pairs under the VDD bump columns. ``doc/layout_1g.png`` is the
-1 GHz base, layout run pnr-24, drawn the same way. It has the same floorplan, with the through-bus pins on both edges
+south, whose macro columns stand back to back in pairs under the VDD bump columns. The 1 GHz base, layout run
+pnr-24, was drawn the same way. It has the same floorplan, with the through-bus pins on both edges
 of the corridor. The ECO layouts differ from these only in the wiring of 38 nets in each grade.
 
 Sign-off of release 1.4

@@ -462,41 +462,50 @@ What each run changed:
   817a75c, where signoff-39 and signoff-40 passed the 850 MHz base and ECO with the release bars (`signoff-39`_).
 - pnr-37 and eco-17: the 1 GHz grade rebuilt with the release 1.6 flow and its default, release 1.4's tree, with
   the digests of pnr-24 and eco-07.
+- pnr-40, eco-20, pnr-41, eco-21, pnr-42 and eco-22: release 1.7's layouts with the input-hold repair, the 850 MHz
+  grade, the derivative and the 1 GHz grade with their ECOs, built in ``build/`` with 8 threads from the netlist of
+  commit 1938e47 and release 1.6's flow (`pnr-40-input-hold`_). Sign-off runs signoff-41 to signoff-52 judged them
+  and renewed their record rows.
 
 Record rows
 -----------
 
-``runs/signoff.csv`` holds the figures that the record check compares each configuration with. Its rows were
-written with ``--record`` by these runs, on the layouts that releases 1.4 and 1.6 ship:
+``runs/signoff.csv`` holds the figures that the record check compares each configuration with. The rows of release
+1.7's layouts were renewed by ``--record`` runs of the checks whose figures had moved, and the other figures of each
+row are those of the run named after them:
 
 .. list-table::
    :header-rows: 1
 
    * - configuration
      - layout
-     - sign-off run
+     - sign-off runs
    * - ``eremurus_txc``
-     - pnr-35, 850 MHz base of release 1.6
-     - signoff-35
-   * - ``eremurus_txc_1g``
-     - pnr-24, 1 GHz base
-     - signoff-19
+     - pnr-40, 850 MHz base of release 1.7
+     - signoff-44 over signoff-35
    * - ``eremurus_txc_force_raw``
-     - eco-15, 850 MHz ECO on pnr-35
-     - signoff-37
+     - eco-20, 850 MHz ECO on pnr-40
+     - signoff-45 over signoff-37
+   * - ``eremurus_txc_1g``
+     - pnr-42, 1 GHz base of release 1.7
+     - signoff-47 over signoff-19, with release 1.4's 460 excepted endpoints, which the layout no longer has
    * - ``eremurus_txc_1g_force_raw``
-     - eco-07, 1 GHz ECO on pnr-24
-     - signoff-21
+     - eco-22, 1 GHz ECO on pnr-42
+     - signoff-50 over signoff-21
    * - ``eremurus_txc_compact``
-     - pnr-36, compact derivative's base of release 1.6
-     - signoff-36
+     - pnr-41, the derivative's base of release 1.7
+     - signoff-49 over signoff-36
    * - ``eremurus_txc_compact_force_raw``
-     - eco-16, its ECO on pnr-36
-     - signoff-38
+     - eco-21, its ECO on pnr-41
+     - signoff-51 over signoff-38
 
+The figures that no record run renewed (logic and clock power, timed endpoints, exceptions and the limits' figures)
+lie within 2% of the bases' and the 850 MHz ECO's in signoff-43, signoff-46, signoff-48 and signoff-52, except the
+1 GHz base's count of excepted endpoints. The other two ECOs were not compared.
 Until release 1.4 the bases' rows were those of pnr-17 and pnr-15, and the ECOs' those of signoff-12 and signoff-13.
 Until release 1.6 the 850 MHz rows were those of pnr-25 and eco-08 (signoff-22, signoff-23), and the derivative's
-those of pnr-28 and eco-11 (signoff-28, signoff-29).
+those of pnr-28 and eco-11 (signoff-28, signoff-29). Until release 1.7 the 850 MHz and derivative rows were those of
+signoff-35 to signoff-38, and the 1 GHz rows those of signoff-19 and signoff-21.
 
 .. _pnr-01-scan-enable-and-budgets: pnr-01-scan-enable-and-budgets.rst
 .. _pnr-02-macro-clock-load: pnr-02-macro-clock-load.rst
@@ -529,6 +538,7 @@ those of pnr-28 and eco-11 (signoff-28, signoff-29).
 .. _signoff-30: signoff-30.rst
 .. _pnr-32-designed-clock: pnr-32-designed-clock.rst
 .. _signoff-39: signoff-39.rst
+.. _pnr-40-input-hold: pnr-40-input-hold.rst
 
 Time of each stage
 ------------------
