@@ -433,7 +433,7 @@ pnr-34, which was not released, are in ``runs/pnr-32-designed-clock.rst``.
      - passes in part: the clones' mean arrivals lie within 19 ps (850 MHz) and 26 ps (derivative) of each other
        at the clock stage, the memories lead the target latency by 65 to 73 ps at 850 MHz and 41 to 68 ps in the
        derivative, and sign-off gives setup +182.6 and +212.6 ps and hold +7.8 and +8.9 ps (signoff-46,
-       signoff-43); register skew over all clones stays open at 72.4 and 78.0 ps
+       signoff-53); register skew over all clones stays open at 72.4 and 78.0 ps
    * - D2
      - The tree builder added one level for register moves under 3 um in release 1.4, and three for sub-micron
        moves in release 1.5. One more level (about 43 ps at SS) in the slowest local tree either pads every other
@@ -457,4 +457,4 @@ pnr-34, which was not released, are in ``runs/pnr-32-designed-clock.rst``.
      - the shift mode's setup and hold at SS and FF in the sign-off, and the scan shift simulation of every chain on
        the final netlist
      - passes: shift setup +337.2 and +375.2 ps at SS, hold at least +7.8 and +9.1 ps at SS and FF (signoff-46,
-       signoff-43), and the scan shift simulation of every chain on both final netlists
+       signoff-53), and the scan shift simulation of every chain on both final netlists

@@ -577,7 +577,7 @@ change the tree. The ring clock reaches its registers in 180 to 200 ps at SS and
      - 355 ps
      - 258 ps
      - 202 ps
-     - signoff-43
+     - signoff-53
 
 With the designed distribution the shortest clock path, about 130 ps at SS, matches the trunk's arrival, where the
 phase counter's two flops hang, and the registers of the clones lie 72.4 ps (850 MHz) and 78.0 ps (derivative) apart
@@ -793,7 +793,7 @@ paths within 0.1 ps.
      - 126.1 to 402.4 ps
      - 79.5 to 227.0 ps
      - 355 ps
-     - pnr-41, signoff-43
+     - pnr-41, signoff-53
 
 The models leave out the following.
 

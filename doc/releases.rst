@@ -43,8 +43,8 @@ fault, the runs and the figures against release 1.6.
      - signoff-46 and signoff-48 with the release bars, on rows renewed by signoff-44 and signoff-45
    * - derivative's base and ECO
      - pnr-41, eco-21
-     - signoff-43 with the release bars, which failed the record alone, and signoff-49 and signoff-51, which renewed
-       the rows of base and ECO
+     - signoff-53 with the release bars for the base, after signoff-43 failed the record alone and signoff-49 and
+       signoff-51 renewed the rows of base and ECO
    * - 1 GHz base and ECO
      - pnr-42, eco-22
      - signoff-52 with the release bars, which failed the record alone, and signoff-47 and signoff-50, which
@@ -61,9 +61,7 @@ Open items of release 1.7
 - The 1 GHz base passed every check of the release bars but the record, whose count of excepted endpoints is 456
   against the 460 of release 1.4's row (signoff-52). Its own checks, floorplan check and hand-off passed. The row
   was not renewed, so the base is not signed off.
-- The derivative's base passed every check of the release bars but the record (signoff-43), whose count of
-  excepted endpoints moved from 452 to 456. The row was renewed (signoff-49), and the run was not made again. The
-  release-bar runs of the derivative's and the 1 GHz grade's ECOs were not made.
+- The release-bar runs of the derivative's and the 1 GHz grade's ECOs were not made.
 - The derivative's group 0 memories lead the target latency by 41 ps, not 60 ps, because one root gate serves lane
   0's memories and the front end's block buffers.
 - The layouts were built and signed off in the checkout that built them. No fresh clone rebuilt them.

@@ -179,11 +179,16 @@ cost and the clock power report.
      - 1 GHz base, pnr-42
      - all, ``--release``
      - FAIL: record alone (456 excepted endpoints against 460)
+   * - signoff-53
+     - derivative base, pnr-41
+     - all, ``--release``
+     - SIGNOFF PASS, 29 passed
 
 .. code-block:: text
 
    SIGNOFF PASS eremurus_txc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS eremurus_txc_force_raw: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS eremurus_txc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    FAIL  record       16 of 17 items passed, 0 s
            fail excepted_endpoints: 456, recorded as 460 (within 0.02)
    SIGNOFF FAIL eremurus_txc_1g (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt,
@@ -205,7 +210,6 @@ Not done
 
 - The 1 GHz base is not signed off: the record run of its exceptions check was not made, so its row still holds
   release 1.4's 460 excepted endpoints against the layout's 456.
-- The derivative's base was not run again with the release bars after its row was renewed (signoff-49).
 - The release-bar runs of the 1 GHz grade's and the derivative's ECOs (eco-22, eco-21) were not made. Their record
   rows were renewed by signoff-50 and signoff-51.
 - No fresh clone rebuilt the six layouts, so their digests were not reproduced this time.
