@@ -14,7 +14,8 @@ metal masks.
 Each release's layouts were built and signed off in a fresh clone of its commit with an empty build folder, except
 the 1 GHz grade of release 1.1, signed off at 55f3a29, whose layout flow is that of 41188af (``runs/signoff-06.rst``),
 release 1.6, whose layouts were first signed off in the checkout that built them, and whose 850 MHz layouts were
-signed off again in a fresh clone, and release 1.7, whose layouts were built and signed off in one checkout.
+signed off again in a fresh clone, and release 1.7, whose layouts were built and signed off in one checkout and
+rebuilt with the same digests in a fresh clone of 1dc7542.
 The README gives each release's commit on the main branch and the targets and results of the layouts that you
 integrate, and the run records in ``runs/`` give the figures of each run. Each open item below stands under the
 release whose layouts or checks it concerns, and the README lists those that hold for the layouts that you
@@ -43,12 +44,12 @@ fault, the runs and the figures against release 1.6.
      - signoff-46 and signoff-48 with the release bars, on rows renewed by signoff-44 and signoff-45
    * - derivative's base and ECO
      - pnr-41, eco-21
-     - signoff-53 with the release bars for the base, after signoff-43 failed the record alone and signoff-49 and
-       signoff-51 renewed the rows of base and ECO
+     - signoff-53 and signoff-55 with the release bars, after signoff-43 failed the record alone and signoff-49
+       and signoff-51 renewed the rows of base and ECO
    * - 1 GHz base and ECO
      - pnr-42, eco-22
-     - signoff-52 with the release bars, which failed the record alone, and signoff-47 and signoff-50, which
-       renewed the rows of base and ECO but the base's count of excepted endpoints
+     - signoff-56 with the release bars for the ECO, and signoff-52 for the base, which failed the record alone,
+       after signoff-47 and signoff-50 renewed the rows of base and ECO but the base's count of excepted endpoints
 
 The layouts' figures moved by the new synthesis (823 more cells, 1.4%) more than by the repair itself. Setup at SS
 rose from +106.2 to +182.6 ps at 850 MHz and from +26.3 to +32.2 ps at 1 GHz. The 850 MHz clock network draws
@@ -61,10 +62,10 @@ Open items of release 1.7
 - The 1 GHz base passed every check of the release bars but the record, whose count of excepted endpoints is 456
   against the 460 of release 1.4's row (signoff-52). Its own checks, floorplan check and hand-off passed. The row
   was not renewed, so the base is not signed off.
-- The release-bar runs of the derivative's and the 1 GHz grade's ECOs were not made.
 - The derivative's group 0 memories lead the target latency by 41 ps, not 60 ps, because one root gate serves lane
   0's memories and the front end's block buffers.
-- The layouts were built and signed off in the checkout that built them. No fresh clone rebuilt them.
+- The layouts were signed off in the checkout that built them, not in a fresh clone. A fresh clone of 1dc7542
+  rebuilt all six with the same digests (``runs/pnr-40-input-hold.rst``) but ran no sign-off.
 
 Release 1.6
 -----------

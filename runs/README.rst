@@ -464,8 +464,8 @@ What each run changed:
   the digests of pnr-24 and eco-07.
 - pnr-40, eco-20, pnr-41, eco-21, pnr-42 and eco-22: release 1.7's layouts with the input-hold repair, the 850 MHz
   grade, the derivative and the 1 GHz grade with their ECOs, built in ``build/`` with 8 threads from the netlist of
-  commit 1938e47 and release 1.6's flow (`pnr-40-input-hold`_). Sign-off runs signoff-41 to signoff-53 judged them
-  and renewed their record rows.
+  commit 1938e47 and release 1.6's flow (`pnr-40-input-hold`_). Sign-off runs signoff-41 to signoff-56 judged them
+  and renewed their record rows. A fresh clone of commit 1dc7542 rebuilt all six with the same digests.
 
 Record rows
 -----------

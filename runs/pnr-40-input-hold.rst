@@ -61,6 +61,10 @@ passed its 18 rules on each base. Routing left no DRC violation in any of the si
    pnr-42  1 GHz base          DEF dd24117f...  GDS 83201b73...
    eco-22  1 GHz ECO           DEF 28828668...  GDS 0a0b79e7...
 
+A fresh clone of commit 1dc7542, with an empty build folder and no home folder set, rebuilt the six layouts one
+after another with the same commands and 8 threads in 26 minutes (1,574 s), and every DEF and GDS came out with the
+digests above. No sign-off ran in that clone.
+
 The sign-off figures of each base against the layout that it replaces, from the release-bar runs named in the
 section below (pnr-35 and pnr-36 from signoff-35 and signoff-36, pnr-24 from signoff-26):
 
@@ -183,12 +187,22 @@ cost and the clock power report.
      - derivative base, pnr-41
      - all, ``--release``
      - SIGNOFF PASS, 29 passed
+   * - signoff-55
+     - derivative ECO, eco-21
+     - all, ``--release``
+     - SIGNOFF PASS, 30 passed
+   * - signoff-56
+     - 1 GHz ECO, eco-22
+     - all, ``--release``
+     - SIGNOFF PASS, 30 passed
 
 .. code-block:: text
 
    SIGNOFF PASS eremurus_txc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS eremurus_txc_force_raw: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS eremurus_txc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS eremurus_txc_compact_force_raw: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS eremurus_txc_1g_force_raw: 30 passed; not applicable: antenna, rebuilt, levels, faults
    FAIL  record       16 of 17 items passed, 0 s
            fail excepted_endpoints: 456, recorded as 460 (within 0.02)
    SIGNOFF FAIL eremurus_txc_1g (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt,
@@ -196,9 +210,10 @@ cost and the clock power report.
 
 Two quick runs before them, ``--only slack,clocks,electrical`` on pnr-40 (stopped after slack and electrical
 passed) and ``--only slack`` on pnr-42 (+32.2 ps against the +25 ps goal), judged the layouts before the full runs
-and are not numbered. On every run that finished, the own checks, the floorplan check (18 rules), the hand-off
-views, the scan shift simulation and the four-state reset check passed. The ECO's stage checks passed 70 items on
-eco-20.
+and are not numbered, as is a release-bar run of the derivative's ECO that was stopped unfinished before
+signoff-55. On every run that finished, the own checks, the floorplan check (18 rules), the hand-off views, the scan
+shift simulation and the four-state reset check passed. The ECO's stage checks passed 70 items on each of eco-20,
+eco-21 and eco-22.
 
 The record check compares the count of excepted endpoints exactly, and that count moved with the layout in the
 derivative (452 to 456) and at 1 GHz (460 to 456), while it stayed at 460 at 850 MHz. The record runs took the
@@ -210,7 +225,6 @@ Not done
 
 - The 1 GHz base is not signed off: the record run of its exceptions check was not made, so its row still holds
   release 1.4's 460 excepted endpoints against the layout's 456.
-- The release-bar runs of the 1 GHz grade's and the derivative's ECOs (eco-22, eco-21) were not made. Their record
-  rows were renewed by signoff-50 and signoff-51.
-- No fresh clone rebuilt the six layouts, so their digests were not reproduced this time.
+- The layouts were signed off in the checkout that built them. The fresh clone that reproduced their digests ran no
+  sign-off.
 - The register skew over all clones stays open (72.4 and 78.0 ps against 40 ps).
