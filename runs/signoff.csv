@@ -18,7 +18,7 @@ eremurus_txc_1g,bench_block_cycles,192
 eremurus_txc_1g,cell_area_um2,13030
 eremurus_txc_1g,core_area_um2,25218.6
 eremurus_txc_1g,die_area_um2,25923.8
-eremurus_txc_1g,excepted_endpoints,460
+eremurus_txc_1g,excepted_endpoints,456
 eremurus_txc_1g,exceptions,18
 eremurus_txc_1g,hold_slack_ns,0.007763
 eremurus_txc_1g,logic_and_clock_power_mw,24.8669
