@@ -6,7 +6,12 @@ in ASAP7, with ten SRAM macros inside, a core clock of 850 MHz, a register ring 
 staggered-clock scan in four groups. The 512-bit frame-capture bus of the chip crosses it from the west edge to the
 east edge in two pipeline stages. This guide tells you how to place, supply, clock, time and test the block.
 
-Seven releases are signed off, and the README gives their commits and runs. Release 1.6 gives the 850 MHz grade and
+Eight releases are signed off, and the README gives their commits and runs. Release 1.7 repairs the input stage,
+which took one more beat after a block boundary made by a framing error while a hold was pending (interface
+specification, section Input blocks). The repair is in the RTL, so the 850 MHz grade, the 1 GHz grade and the
+derivative each have new base layers, with the ECO made again on each, and their six layouts gave SIGNOFF PASS with
+the release bars in sign-off runs signoff-46, signoff-48, signoff-53 and signoff-55 to signoff-57. Integrate the
+release 1.7 ECO views of the layout that you use. Release 1.6 gives the 850 MHz grade and
 the compact derivative new base layers with a designed clock distribution, which reaches the registers 16% and 20%
 sooner, with the ECO made again on each (section Clock insertion delay). Their layouts gave SIGNOFF PASS in sign-off
 runs signoff-35 to signoff-38, and the 850 MHz layouts again with the release bars in a fresh clone (signoff-39 and
@@ -48,8 +53,9 @@ included, and only the wiring of 36 nets (37 at 1 GHz) differs.
 Release 1.4 is again a new set of base layers for both grades, from the same RTL, outline, pins, floorplan, grid and
 spare clusters, with clock gates of up to 64 registers and a smaller ungated clock tree. It is a new revision of the
 block, not a metal change of release 1.3: every mask differs. The ECO ``force_raw`` is made again on each release
-1.4 base by the same stage and patches, so the function and the registers are those of release 1.3. Integrate the
-release 1.4 ECO views of the grade that you use. The views of release 1.3 build from its commit a46615d.
+1.4 base by the same stage and patches, so the function and the registers are those of release 1.3. Releases 1.6
+and 1.7 are new base layers too, with the same ECO on each. The views of an older release build from its commit
+(README, section Releases), and those of release 1.7 from the main branch.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +103,18 @@ release 1.4 ECO views of the grade that you use. The views of release 1.3 build 
    * - 1.5
      - compact derivative, 850 MHz
      - the derivative's base with the ECO ``force_raw`` in metal
+     - ``make handoff GRADE=compact ECO=force_raw``, ``build/compact/eco/force_raw/handoff``
+   * - 1.7
+     - 850 MHz
+     - new base with the input-hold repair, with the ECO ``force_raw`` in metal
+     - ``make handoff ECO=force_raw``, ``build/eco/force_raw/handoff``
+   * - 1.7
+     - 1 GHz
+     - new base with the input-hold repair, with the ECO ``force_raw`` in metal
+     - ``make handoff GRADE=1g ECO=force_raw``, ``build/1g/eco/force_raw/handoff``
+   * - 1.7
+     - compact derivative, 850 MHz
+     - new base with the input-hold repair, with the ECO ``force_raw`` in metal
      - ``make handoff GRADE=compact ECO=force_raw``, ``build/compact/eco/force_raw/handoff``
 
 Each set holds the views of the next section and ``spare_cells.txt``, and builds from its release's commit. The
@@ -572,7 +590,7 @@ change the tree. The ring clock reaches its registers in 180 to 200 ps at SS and
      - 401 ps
      - 281 ps
      - 212 ps
-     - signoff-52
+     - signoff-57
    * - 1.7, compact derivative
      - 355 ps
      - 258 ps
@@ -788,7 +806,7 @@ paths within 0.1 ps.
      - 280.3 to 439.8 ps
      - 143.2 to 231.6 ps
      - 401 ps
-     - pnr-42, signoff-52
+     - pnr-42, signoff-57
    * - release 1.7, compact derivative
      - 126.1 to 402.4 ps
      - 79.5 to 227.0 ps

@@ -48,8 +48,8 @@ fault, the runs and the figures against release 1.6.
        and signoff-51 renewed the rows of base and ECO
    * - 1 GHz base and ECO
      - pnr-42, eco-22
-     - signoff-56 with the release bars for the ECO, and signoff-52 for the base, which failed the record alone,
-       after signoff-47 and signoff-50 renewed the rows of base and ECO but the base's count of excepted endpoints
+     - signoff-57 and signoff-56 with the release bars, after signoff-52 failed the record alone and signoff-47,
+       signoff-54 and signoff-50 renewed the rows of base and ECO
 
 The layouts' figures moved by the new synthesis (823 more cells, 1.4%) more than by the repair itself. Setup at SS
 rose from +106.2 to +182.6 ps at 850 MHz and from +26.3 to +32.2 ps at 1 GHz. The 850 MHz clock network draws
@@ -59,9 +59,6 @@ against 2,196.
 Open items of release 1.7
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The 1 GHz base passed every check of the release bars but the record, whose count of excepted endpoints is 456
-  against the 460 of release 1.4's row (signoff-52). Its own checks, floorplan check and hand-off passed. The row
-  was not renewed, so the base is not signed off.
 - The derivative's group 0 memories lead the target latency by 41 ps, not 60 ps, because one root gate serves lane
   0's memories and the front end's block buffers.
 - The layouts were signed off in the checkout that built them, not in a fresh clone. A fresh clone of 1dc7542

@@ -464,7 +464,7 @@ What each run changed:
   the digests of pnr-24 and eco-07.
 - pnr-40, eco-20, pnr-41, eco-21, pnr-42 and eco-22: release 1.7's layouts with the input-hold repair, the 850 MHz
   grade, the derivative and the 1 GHz grade with their ECOs, built in ``build/`` with 8 threads from the netlist of
-  commit 1938e47 and release 1.6's flow (`pnr-40-input-hold`_). Sign-off runs signoff-41 to signoff-56 judged them
+  commit 1938e47 and release 1.6's flow (`pnr-40-input-hold`_). Sign-off runs signoff-41 to signoff-57 judged them
   and renewed their record rows. A fresh clone of commit 1dc7542 rebuilt all six with the same digests.
 
 Record rows
@@ -488,7 +488,7 @@ row are those of the run named after them:
      - signoff-45 over signoff-37
    * - ``eremurus_txc_1g``
      - pnr-42, 1 GHz base of release 1.7
-     - signoff-47 over signoff-19, with release 1.4's 460 excepted endpoints, which the layout no longer has
+     - signoff-47 and signoff-54 over signoff-19
    * - ``eremurus_txc_1g_force_raw``
      - eco-22, 1 GHz ECO on pnr-42
      - signoff-50 over signoff-21
@@ -500,8 +500,8 @@ row are those of the run named after them:
      - signoff-51 over signoff-38
 
 The figures that no record run renewed (logic and clock power, timed endpoints, exceptions and the limits' figures)
-lie within 2% of the bases' and the 850 MHz ECO's in signoff-43, signoff-46, signoff-48 and signoff-52, except the
-1 GHz base's count of excepted endpoints. The other two ECOs were not compared.
+lie within 2% of those of the release-bar runs signoff-46, signoff-48, signoff-53 and signoff-55 to signoff-57,
+whose record checks passed.
 Until release 1.4 the bases' rows were those of pnr-17 and pnr-15, and the ECOs' those of signoff-12 and signoff-13.
 Until release 1.6 the 850 MHz rows were those of pnr-25 and eco-08 (signoff-22, signoff-23), and the derivative's
 those of pnr-28 and eco-11 (signoff-28, signoff-29). Until release 1.7 the 850 MHz and derivative rows were those of

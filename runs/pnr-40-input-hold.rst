@@ -132,9 +132,11 @@ Sign-off
 --------
 
 Every run below was made in the checkout that built the layouts, with ``-j 6`` for the full runs, two or three side
-by side. The full runs with ``--release`` are those of ``make signoff-base`` and ``make ECO=force_raw signoff`` with
-``SIGNOFF_ARGS="--release -j 6"``, which also ran the own checks, the floorplan check, the hand-off views, the hold
-cost and the clock power report.
+by side. signoff-54 ran in a second working tree of that checkout at commit 1dc7542 on the same build folder, so that
+its row could be written while signoff-55 and signoff-56 ran from a clean tree, and the row was then committed on the
+main branch. The full runs with ``--release`` are those of ``make signoff-base`` and ``make ECO=force_raw signoff``
+with ``SIGNOFF_ARGS="--release -j 6"``, which also ran the own checks, the floorplan check, the hand-off views, the
+hold cost and the clock power report.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +189,10 @@ cost and the clock power report.
      - derivative base, pnr-41
      - all, ``--release``
      - SIGNOFF PASS, 29 passed
+   * - signoff-54
+     - 1 GHz base
+     - exceptions, ``--record``
+     - PARTIAL, row renewed (commit 2e11172)
    * - signoff-55
      - derivative ECO, eco-21
      - all, ``--release``
@@ -195,6 +201,10 @@ cost and the clock power report.
      - 1 GHz ECO, eco-22
      - all, ``--release``
      - SIGNOFF PASS, 30 passed
+   * - signoff-57
+     - 1 GHz base, pnr-42
+     - all, ``--release``
+     - SIGNOFF PASS, 29 passed
 
 .. code-block:: text
 
@@ -203,6 +213,7 @@ cost and the clock power report.
    SIGNOFF PASS eremurus_txc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS eremurus_txc_compact_force_raw: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS eremurus_txc_1g_force_raw: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS eremurus_txc_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    FAIL  record       16 of 17 items passed, 0 s
            fail excepted_endpoints: 456, recorded as 460 (within 0.02)
    SIGNOFF FAIL eremurus_txc_1g (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt,
@@ -217,14 +228,13 @@ eco-21 and eco-22.
 
 The record check compares the count of excepted endpoints exactly, and that count moved with the layout in the
 derivative (452 to 456) and at 1 GHz (460 to 456), while it stayed at 460 at 850 MHz. The record runs took the
-exceptions check only where a release run had shown the change, and the 1 GHz base's row was not renewed. Each
-exceptions check runs its timing audits one mode after another and took about 80 minutes alone.
+exceptions check only where a release run had shown the change. In an ``--only`` run the exceptions check runs its
+timing audits one mode after another: about 80 minutes for the derivative's base and 171 minutes for the 1 GHz base
+(signoff-54), beside two full runs.
 
 Not done
 --------
 
-- The 1 GHz base is not signed off: the record run of its exceptions check was not made, so its row still holds
-  release 1.4's 460 excepted endpoints against the layout's 456.
 - The layouts were signed off in the checkout that built them. The fresh clone that reproduced their digests ran no
   sign-off.
 - The register skew over all clones stays open (72.4 and 78.0 ps against 40 ps).
