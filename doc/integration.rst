@@ -11,19 +11,19 @@ which took one more beat after a block boundary made by a framing error while a 
 specification, section Input blocks). The repair is in the RTL, so the 850 MHz grade, the 1 GHz grade and the
 derivative each have new base layers, with the ECO made again on each, and their six layouts gave SIGNOFF PASS with
 the release bars in sign-off runs signoff-46, signoff-48, signoff-53 and signoff-55 to signoff-57. Integrate the
-release 1.7 ECO views of the layout that you use. Release 1.6 gives the 850 MHz grade and
-the compact derivative new base layers with a designed clock distribution, which reaches the registers 16% and 20%
-sooner, with the ECO made again on each (section Clock insertion delay). Their layouts gave SIGNOFF PASS in sign-off
-runs signoff-35 to signoff-38, and the 850 MHz layouts again with the release bars in a fresh clone (signoff-39 and
-signoff-40). The 1 GHz grade stays release 1.4. Release 1.5 adds the compact derivative of the 850 MHz block for the
-next chip's slot (section Compact derivative (release 1.5)). Release 1.4 is a new base of each grade that draws 12.6%
-(850 MHz) and 14.5% (1 GHz) less logic and clock power than release 1.3, with the metal-only ECO ``force_raw`` made
-again on it (sections Releases, spare cells and the metal-only ECO, and Clock insertion delay). Sign-off runs
-signoff-24 to signoff-27 passed every check of both bases and both ECOs with the release bars, in all four modes at
-SS, TT and FF, from a clean checkout of the release 1.4 commit 42f187f. A figure in this guide names its run. Where a
-section gives none, its figure comes from release 1.0: sign-off run signoff-03 on layout run pnr-12, whose DEF and GDS
-pnr-13 and pnr-14 reproduced and signoff-04 and signoff-05 judged with the same figures. Those sections hold for the
-later releases too, unless a later section names another figure.
+release 1.7 ECO views of the layout that you use. Release 1.6 gives the 850 MHz grade and the compact derivative new
+base layers with a designed clock distribution, which reaches the registers 16% and 20% sooner, with the ECO made
+again on each (section Clock insertion delay). Their layouts gave SIGNOFF PASS in sign-off runs signoff-35 to
+signoff-38, and the 850 MHz layouts again with the release bars in a fresh clone (signoff-39 and signoff-40), while
+the 1 GHz grade stayed release 1.4. Release 1.5 adds the compact derivative of the 850 MHz block for the next chip's
+slot (section Compact derivative (release 1.5)). Release 1.4 is a new base of each grade that draws 12.6% (850 MHz)
+and 14.5% (1 GHz) less logic and clock power than release 1.3, with the metal-only ECO ``force_raw`` made again on it
+(sections Releases, spare cells and the metal-only ECO, and Clock insertion delay). Sign-off runs signoff-24 to
+signoff-27 passed every check of both bases and both ECOs with the release bars, in all four modes at SS, TT and FF,
+from a clean checkout of the release 1.4 commit 42f187f. A figure in this guide names its run. Where a section gives
+none, its figure comes from release 1.0: sign-off run signoff-03 on layout run pnr-12, whose DEF and GDS pnr-13 and
+pnr-14 reproduced and signoff-04 and signoff-05 judged with the same figures. Those sections hold for the later
+releases too, unless a later section names another figure.
 
 Speed grades and hold margin
 ----------------------------
