@@ -24,7 +24,7 @@ integrate.
 Release 1.7
 -----------
 
-Release 1.7, at commit 821bc1e, repairs the input stage, which took one more beat after a block boundary made by a
+Release 1.7, at commit 2e11172, repairs the input stage, which took one more beat after a block boundary made by a
 framing error while ``HOLD_INPUT`` or the hold for equal coordinates was pending. The repair is in the RTL (commit
 1938e47), so each layout was built again from synthesis with release 1.6's flow and settings: the 850 MHz grade and
 the derivative with the designed clock distribution and the 1 GHz grade with release 1.4's tree, each with the ECO
