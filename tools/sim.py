@@ -24,6 +24,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", default="1")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--bench", action="append", default=[],
+                        help="top of a bench to run, once for each; every bench when left out")
     arguments = parser.parse_args()
 
     design = json.loads(Path(arguments.design).read_text())
@@ -33,12 +35,20 @@ def main():
 
     # The design's bench, then each extra bench of the sign-off configuration
     benches = [design["bench"], *config.get("extra_bench", [])]
+    if arguments.bench:
+        unknown = set(arguments.bench) - {bench["top"] for bench in benches}
+        if unknown:
+            print(f"sim: FAIL: no bench with the top {', '.join(sorted(unknown))} in {arguments.design} or "
+                  f"{arguments.config}")
+            return 1
     kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
     models = [model for macro in config.get("macro", []) for model in macro.get("model", [])]
     period = design["clocks"][0]["period_ns"]
     total = 0
     failed = []
     for number, bench in enumerate(benches):
+        if arguments.bench and bench["top"] not in arguments.bench:
+            continue
         folder = work if number == 0 else work / bench["top"]
         folder.mkdir(parents=True, exist_ok=True)
 

@@ -50,10 +50,12 @@ eqcheck: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(DESIGN_JSON)
 # ---------------------------------------------------------------------------
 # Simulation
 # Poppy runs the testbench once for each run that design.json lists, as the sign-off bench check does, and then
-# each extra bench of the sign-off configuration.
+# each extra bench of the sign-off configuration. SIM_BENCHES names the tops of the benches to run, all by default.
+SIM_BENCHES ?=
 .PHONY: sim
 sim:
-	$(PYTHON) tools/sim.py --design $(DESIGN_JSON) --config $(SIGNOFF_CONFIG) --work $(BUILD)/sim
+	$(PYTHON) tools/sim.py --design $(DESIGN_JSON) --config $(SIGNOFF_CONFIG) --work $(BUILD)/sim \
+	    $(addprefix --bench ,$(SIM_BENCHES))
 
 # ---------------------------------------------------------------------------
 # Workload power of a layout stage
