@@ -147,8 +147,9 @@ EARLY_INPUT ?= $(or $(PNR_PLACED_DEF),$(SYNTH_NETLIST))
 signoff-early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
-# The mutants and the coverage are the same RTL and bench in both grades, so the 1 GHz grade's run leaves them out
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
+# The mutants, the coverage and the planted faults are the same RTL and benches in both grades, so the 1 GHz grade's
+# run leaves them out
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage,faults
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) -j 8 --out $(BUILD)/signoff/ci
 

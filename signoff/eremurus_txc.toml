@@ -59,3 +59,18 @@ min = 0.050
 [[goal]]
 figure = "setup_slack_bist_SS_ns"
 min = 0.050
+
+# Bench of STATUS.IDLE while a block is partly received or its extra beats are dropped, beside the locked bench
+[[extra_bench]]
+top = "tb_status_idle"
+files = ["tb/tb_txc_pkg.sv", "tb/tb_record_sink.sv", "tb/tb_ring_master.sv", "tb/tb_capture_bus.sv",
+         "tests/status/tb_status_idle.sv"]
+plusargs = ["+test=partial", "+test=dropping", "+test=bist_select"]
+timescale = "1ns/1ps"
+
+# IDLE taken as true whenever no beat is at the pins, which only the bench above sees. The coverage check ends with
+# an error, not a failing item, at a failing run of an extra bench, so the simulator runs that bench on its own here.
+[[fault]]
+patch = "tests/status/idle_without_input_beat.patch"
+command = "make sim SIM_BENCHES=tb_status_idle"
+says = "failed: tb_status_idle:test=partial, tb_status_idle:test=dropping, tb_status_idle:test=bist_select"
