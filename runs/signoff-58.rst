@@ -51,7 +51,11 @@ The mutant check drew the same mutants and kept the same two survivors as before
 the extra testbench caught no drawn mutant that the locked one missed. Coverage stays at 100.0% of lines and 99.7%
 of branches by the locked testbench alone.
 
-Not run: the layout checks. The RTL, constraints and flow are unchanged, so the layouts of release 1.7 and their
-sign-offs stand. The one-cycle form of the fault, idle in the cycle in which the first beat of a block stands at the
-pins of an empty stage, is not checked, because the specification gives no cycle at which a ``STATUS`` read samples
-the core.
+A fresh clone of commit 7caabf0 ran ``.ci/run`` with an empty home folder and passed in 19.3 minutes, with the
+faults check as above (``PASS  faults  1 of 1 items passed, 4 s``).
+
+Not run: the layout checks and the gate-level simulation. The RTL, constraints and flow are unchanged, so the
+layouts of release 1.7 and their sign-offs stand. A full sign-off now also runs the faults check, which those
+sign-offs had as not applicable. The one-cycle form of the fault, idle in the cycle in which the first beat of a
+block stands at the pins of an empty stage, is not checked, because the specification gives no cycle at which a
+``STATUS`` read samples the core.
